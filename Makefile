@@ -36,9 +36,14 @@ ci-function: selftest cases fourstate bench
 
 ci-flow: check_floorplan signoff_early
 
-# the whole sign-off, from a clean checkout
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off from a clean checkout: the block to GDS, its views and
+# timing reports, the sign-off command, then the own checks on the routed
+# database. The checks run whatever the verdict, and the target fails if
+# either part failed.
+signoff: pnr views
+	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
+	  $(MAKE) --no-print-directory -k checks; checks=$$?; \
+	  exit $$(( verdict || checks ))
 
 # layout picture for a run record (SNAPSHOT_DB, SNAPSHOT_PNG)
 SNAPSHOT_WIRES ?= 0

@@ -26,7 +26,8 @@ endef
 $(eval $(call pnr_stage,cts,$(CHE_RESULTS)/3_3_scan.odb,cts,$(CHE_SDC),,$(CHE_RESULTS)/4_1_cts.odb))
 $(eval $(call pnr_stage,repair_shift,$(CHE_RESULTS)/4_1_cts.odb,repair,$(CHE_MODE_SDC),CHE_MODE=shift,$(CHE_RESULTS)/4_2_repair_shift.odb))
 $(eval $(call pnr_stage,repair_func,$(CHE_RESULTS)/4_2_repair_shift.odb,repair,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/4_3_repair.odb))
-$(eval $(call pnr_stage,route,$(CHE_RESULTS)/4_3_repair.odb,route,$(CHE_SDC),,$(CHE_RESULTS)/5_2_route.odb))
+$(eval $(call pnr_stage,grt,$(CHE_RESULTS)/4_3_repair.odb,grt,$(CHE_SDC),,$(CHE_RESULTS)/5_1_grt.odb))
+$(eval $(call pnr_stage,drt,$(CHE_RESULTS)/5_1_grt.odb,drt,,,$(CHE_RESULTS)/5_2_route.odb))
 $(eval $(call pnr_stage,hold_shift,$(CHE_RESULTS)/5_2_route.odb,hold,$(CHE_MODE_SDC),CHE_MODE=shift,$(CHE_RESULTS)/5_3_hold_shift.odb))
 $(eval $(call pnr_stage,hold_func,$(CHE_RESULTS)/5_3_hold_shift.odb,hold,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/5_4_hold.odb))
 $(eval $(call pnr_stage,finish,$(CHE_RESULTS)/5_4_hold.odb,finish,,,$(CHE_FINAL)/che_node.spef))
@@ -35,8 +36,9 @@ $(eval $(call pnr_stage,finish,$(CHE_RESULTS)/5_4_hold.odb,finish,,,$(CHE_FINAL)
 $(CHE_FINAL)/che_node.odb $(CHE_FINAL)/che_node.def $(CHE_FINAL)/che_node.v: $(CHE_FINAL)/che_node.spef
 	@test -f $@
 
-.PHONY: repair hold
+.PHONY: repair route hold
 repair: repair_func
+route: drt
 hold: hold_func
 
 # GDS

@@ -1,4 +1,4 @@
-# Global and detailed routing on M1 to M7
+# Global routing on M1 to M7, with design and hold repair on its wires
 source $::env(CHE_ROOT)/flow/setup.tcl
 source $root/flow/corners.tcl
 read_db $results/4_3_repair.odb
@@ -47,12 +47,3 @@ report_worst_slack -min
 report_tns
 write_db $results/5_1_grt.odb
 
-# detailed route
-# The router keeps to the layers set above, with M1 for pin access only.
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# ASAP7's technology LEF has no antenna rules, so this finds nothing to
-# repair. It stays as the check that says so.
-check_antennas -report_file $reports/antenna.rpt
-
-write_db $results/5_2_route.odb
