@@ -164,12 +164,19 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sorted $cut end] [expr {$parts - $left}]]]
 }
 
+proc centroid {sinks} {
+  set count [llength $sinks]
+  set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  return [list $x $y]
+}
+
 # clock gate copies
 # A gate with thousands of registers gets a tree of five levels below it,
 # which sets the insertion delay of the whole clock. Each gate is copied so
 # that no copy drives more than gate_sinks registers, and every copy stands
 # among its own registers. The copies share the gate's enable and test enable.
-set gate_sinks 300
+set gate_sinks 150
 set gate_copies 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -226,12 +233,106 @@ set core_mux_output [[$block findInst u_core_clk_mux.u_mux] findITerm Y]
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [[$core_mux_output getNet] getName] \
   -location [pin_location $core_mux_output] -buffer_name core_clk_root_buffer -net_name core_clk_root_net
 
-# trees
-# The clock gates and their copies are clustered like macros. Clusters of at
-# most 50 um keep the wires to them short.
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
+# group drivers and top trees
+# The tree builder puts clock gates on a macro tree of its own, whose leaf
+# nets each spread over about 80 x 100 um: in run r05 the gates' clock pins
+# arrived 192 to 330 ps after the root, while each gate's own branch was
+# balanced within a few ps. Each clock is therefore built in two parts. A
+# group driver is a clock gate, or a buffer over at most group_sinks of the
+# registers that no gate sits above. The top tree, built here, reaches every
+# group driver through the same number of buffers. The tree builder then
+# builds only the branches below the group drivers, and each group is padded
+# at its driver towards the median group of its clock.
+set group_sinks 150
+set top_fanout 4
+set top_leaf_sinks 12
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+
+proc driven_inputs {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[pin_location $iterm]]
+    }
+  }
+  return $sinks
+}
+
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+}
+
+proc new_clock_buffer {name input_net location} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  lassign $location x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc build_top {clock sinks input_net depth} {
+  global top_fanout
+  set net [new_clock_buffer "${clock}_top_[incr ::top_index($clock)]" $input_net [centroid $sinks]]
+  if {$depth == 0 || [llength $sinks] <= 1} {
+    move_sinks $sinks $net
+    return
+  }
+  foreach part [split_sinks $sinks [expr {min($top_fanout, [llength $sinks])}]] {
+    build_top $clock $part $net [expr {$depth - 1}]
+  }
+}
+
+set clk_nets {}
+foreach clock {core_clk ctl_clk rx_clk} {
+  set root_net [[[$block findInst u_${clock}_mux.u_mux] findITerm Y] getNet]
+  if {$clock eq "core_clk"} {
+    set root_net [[[[lindex [driven_inputs $root_net] 0 0] getInst] findITerm Y] getNet]
+  }
+  set ungated {}
+  foreach sink [driven_inputs $root_net] {
+    if {![string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+      lappend ungated $sink
+    }
+  }
+  set parts [expr {([llength $ungated] + $group_sinks - 1) / $group_sinks}]
+  set index 0
+  foreach group [split_sinks $ungated $parts] {
+    set net [new_clock_buffer "${clock}_group_[incr index]" $root_net [centroid $group]]
+    move_sinks $group $net
+    lappend clk_nets [$net getName]
+  }
+  set top_sinks {}
+  foreach sink [driven_inputs $root_net] {
+    if {[[[lindex $sink 0] getInst] getMaster] eq $buffer_master || \
+        [string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+      lappend top_sinks $sink
+    }
+  }
+  set depth [expr {max(0, int(ceil(log([llength $top_sinks] / double($top_leaf_sinks)) / log($top_fanout))))}]
+  set ::top_index($clock) 0
+  build_top $clock $top_sinks $root_net $depth
+  puts [format "%s: %d ungated registers in %d groups, %d group drivers under a top tree of depth %d (%d buffers)" \
+    $clock [llength $ungated] $parts [llength $top_sinks] $depth $::top_index($clock)]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clk_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# branches
+# A net behind a clock gate gets a tree only when it is listed, so every
+# gate's output net is.
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -clk_nets $clk_nets \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
   -repair_clock_nets -apply_ndr root_only
 foreach mux $muxes {
   $mux setPlacementStatus PLACED
@@ -240,6 +341,76 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 report_cts
+
+# group balance
+proc group_registers {driver} {
+  set master [[$driver getMaster] getName]
+  set nets [list [[$driver findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]]
+  set registers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_pins_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_groups {clock} {
+  global block
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    if {![string match ICG* $master] && ![string match ${clock}_group_* [$inst getName]]} continue
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL" || ![string match ${clock}_top_* [$net getName]]} continue
+    set pins [group_registers $inst]
+    if {[llength $pins]} {
+      lappend groups [list $inst $input $pins [mean_pins_arrival $pins]]
+    }
+  }
+  return $groups
+}
+
+# Each group is padded up to the median of its clock's group means. Groups
+# later than that are left as they are: hanging them higher up the top tree
+# loaded its upper nets and made the latest group later still.
+set pads 0
+foreach clock {core_clk ctl_clk rx_clk} {
+  set groups [clock_groups $clock]
+  set means [lsort -real [lmap group $groups {lindex $group 3}]]
+  set target [lindex $means [expr {([llength $means] - 1) / 2}]]
+  foreach group $groups {
+    lassign $group driver input pins
+    lassign [pad_clock $pad_buffer [pin_location [$driver findITerm $input]] \
+      [list mean_pins_arrival $pins] $target -load_pins "[$driver getName]/$input" \
+      -buffer_name ${clock}_group_pad -net_name ${clock}_group_pad_net] count gap
+    incr pads $count
+  }
+  set after [lsort -real [lmap group $groups {mean_pins_arrival [lindex $group 2]}]]
+  puts [format "%s: %d groups, mean arrivals %.1f to %.1f ps before balance and %.1f to %.1f after" \
+    $clock [llength $groups] [lindex $means 0] [lindex $means end] [lindex $after 0] [lindex $after end]]
+}
+puts "group pad buffers: $pads"
 
 # SRAM clock pins on the register tree
 # Each SRAM clock arrives about 40 ps before its own port registers, which
