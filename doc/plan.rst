@@ -779,6 +779,17 @@ limit. The 80 ps skew limit of scan_clk is split into 40 ps between trees and
 40 ps within each tree, and the same split keeps the skew between core_clk and
 ctl_clk sinks at crossing flops within 80 ps.
 
+Each tree is built in two parts. The tree builder on its own puts the clock
+gates on a separate macro tree whose leaf nets spread over most of a quadrant,
+which left the gates' clock pins 140 ps apart in run r05. A group driver is
+therefore either a clock gate, copied until each copy drives at most 150
+registers, or a buffer over at most 150 of the ungated registers. A top tree
+of fixed depth and fanout four, with each buffer at the centroid of the group
+drivers below it, reaches every group driver through the same number of
+buffers. The tree builder then builds only the branches below the group
+drivers, and each group that arrives early gets small pad buffers ahead of its
+driver, up to the median group of its clock.
+
 The SRAM clock pins hang on the core tree about 40 ps ahead of their port
 registers. The sizes follow in `Hold budget`_. Skew within a clock is
 therefore measured over flops and latches only, and the SRAM clock pins are
