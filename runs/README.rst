@@ -61,7 +61,7 @@ synthesis. A record of each run that decided something is beside this file.
      - r04_first_full_pass.rst
    * - r05
      - 8398b90
-     - detailed routing, not finished at landing
+     - detailed routing, stopped; routed as r06
      - -0.84 after repair, -81.4 after global routing
      - -0.0012 after repair
      - +10.0 after repair, -16.0 after global routing
@@ -69,3 +69,23 @@ synthesis. A record of each run that decided something is beside this file.
      - 
      - 14,906
      - r05_trees_and_scan_enable.rst
+   * - r06
+     - bfc1c45
+     - GDS and whole sign-off run (r05 global route)
+     - -69.1 routed, extracted
+     - -2.55
+     - -15.9 at FF
+     - 0
+     - 0
+     - 14,906
+     - r06_first_routed_block.rst
+   * - r07
+     - ca398df
+     - global routing
+     - +0.53 after repair, -97.4 after global routing
+     - -2.83 after global routing
+     - +9.6 after global routing
+     - 0
+     - 
+     - 14,906
+     - r07_two_part_trees.rst

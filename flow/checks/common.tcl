@@ -17,30 +17,58 @@ proc check_fail {message} {
   exit 1
 }
 
-# Re-run the calling script in a fresh session for each scene and collect the
-# lines it prints that start with ROW.
+# Re-run the calling script in a fresh session for each scene, at most
+# CHECK_JOBS at a time, and collect the lines it prints that start with ROW.
 proc run_scenes {script modes corners} {
-  set rows {}
+  set jobs [setting CHECK_JOBS 3]
+  set scenes {}
   foreach mode $modes {
     foreach corner $corners {
-      set ::env(CHECK_MODE) $mode
-      set ::env(CHECK_CORNER) $corner
-      set status [catch {exec openroad -no_init -no_splash -exit -threads 4 $script 2>@1} output]
+      lappend scenes [list $mode $corner]
+    }
+  }
+
+  set pending $scenes
+  set running {}
+  while {[llength $pending] || [llength $running]} {
+    while {[llength $pending] && [llength $running] < $jobs} {
+      set pending [lassign $pending scene]
+      lassign $scene mode corner
       set log [file join [setting CHECK_WORK .] "[file rootname [file tail $script]]_${mode}_$corner.log"]
-      set channel [open $log w]
-      puts $channel $output
-      close $channel
-      if {$status != 0 || [string first "SCENE DONE" $output] < 0} {
-        check_fail "$mode $corner session failed, see $log"
+      file delete -force $log $log.status
+      exec env CHECK_MODE=$mode CHECK_CORNER=$corner sh -c \
+        "openroad -no_init -no_splash -exit -threads 4 '$script' > '$log' 2>&1; echo \$? > '$log.status'" &
+      lappend running $log
+    }
+    after 5000
+    set still {}
+    foreach log $running {
+      if {![file exists $log.status]} {
+        lappend still $log
       }
-      foreach line [split $output "\n"] {
-        if {[string match "ROW *" $line]} {
-          lappend rows [lrange $line 1 end]
-        }
+    }
+    set running $still
+  }
+
+  set rows {}
+  foreach scene $scenes {
+    lassign $scene mode corner
+    set log [file join [setting CHECK_WORK .] "[file rootname [file tail $script]]_${mode}_$corner.log"]
+    set channel [open $log.status]
+    set status [string trim [read $channel]]
+    close $channel
+    set channel [open $log]
+    set output [read $channel]
+    close $channel
+    if {$status ne "0" || [string first "SCENE DONE" $output] < 0} {
+      check_fail "$mode $corner session failed, see $log"
+    }
+    foreach line [split $output "\n"] {
+      if {[string match "ROW *" $line]} {
+        lappend rows [lrange $line 1 end]
       }
     }
   }
-  unset ::env(CHECK_MODE) ::env(CHECK_CORNER)
   return $rows
 }
 
