@@ -20,11 +20,37 @@ define run_check
 	  status=$$?; grep -v '^\[INFO' $(CHECK_WORK)/$(2).txt; exit $$status
 endef
 
-.PHONY: checks check_scan_shift check_hold check_skew check_gray check_slvt check_utilization
-checks: check_scan_shift check_hold check_skew check_gray check_slvt check_utilization
+.PHONY: checks check_scan_shift check_scan_shift_broken check_fourstate check_hold check_skew check_gray check_slvt check_utilization
+checks: check_scan_shift check_scan_shift_broken check_fourstate check_hold check_skew check_gray check_slvt check_utilization
+
+# scan shift and four-state simulation of the netlist
+CHECK_SIM_THREADS ?= 2
+CHECK_BROKEN_CHAIN ?= 5
 
 check_scan_shift:
-	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECK_WORK)/scan_shift
+	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) \
+	  --work $(CHECK_WORK)/scan_shift --threads $(CHECK_SIM_THREADS)
+
+# One flop of the named chain is bypassed in a copy of the netlist. The target
+# passes only when the bench itself miscompares, and every mismatch that it
+# prints is on that chain.
+check_scan_shift_broken:
+	@mkdir -p $(CHECK_WORK)
+	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) \
+	  --work $(CHECK_WORK)/scan_shift_broken --threads $(CHECK_SIM_THREADS) \
+	  --break $(CHECK_BROKEN_CHAIN) > $(CHECK_WORK)/scan_shift_broken.txt 2>&1; \
+	  status=$$?; cat $(CHECK_WORK)/scan_shift_broken.txt; \
+	  if [ $$status -ne 0 ] \
+	    && tail -n 1 $(CHECK_WORK)/scan_shift_broken.txt | grep -Eq '^SCAN FAIL [0-9]+ of [0-9]+ bits wrong' \
+	    && grep -q '^mismatch chain $(CHECK_BROKEN_CHAIN) ' $(CHECK_WORK)/scan_shift_broken.txt \
+	    && ! grep '^mismatch chain' $(CHECK_WORK)/scan_shift_broken.txt | grep -vq '^mismatch chain $(CHECK_BROKEN_CHAIN) '; then \
+	    echo "broken chain $(CHECK_BROKEN_CHAIN) caught"; \
+	  else \
+	    echo "broken chain $(CHECK_BROKEN_CHAIN) not caught"; exit 1; \
+	  fi
+
+check_fourstate:
+	FOURSTATE_DIR=$(CHECK_WORK)/fourstate $(CHE_ROOT)/tb/fourstate/run.sh --netlist $(CHECK_NETLIST)
 
 check_hold:
 	$(call run_check,$(CHECK_ROUTED),hold_report)

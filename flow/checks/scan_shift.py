@@ -8,11 +8,11 @@ import re
 import subprocess
 import sys
 
+from cell_models import ModelError, used_masters, write_cell_models
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
-VT_TAGS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 CHAINS = 16
+RUN_SECONDS = 1800
 
 
 def fail(message):
@@ -20,68 +20,69 @@ def fail(message):
     sys.exit(1)
 
 
-def read_chain_lengths(path):
-    lengths = {}
-    with open(path) as chains:
-        for line in chains:
+def read_chains(path):
+    chains = {}
+    with open(path) as text:
+        for line in text:
             if line.startswith("#"):
                 continue
-            chain, position, _, _ = line.rstrip("\n").split("\t")
+            chain, position, instance, _ = line.rstrip("\n").split("\t")
             if position != "-":
-                lengths[int(chain)] = lengths.get(int(chain), 0) + 1
-    if sorted(lengths) != list(range(CHAINS)):
-        fail(f"{path} describes chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
-    return [lengths[k] for k in range(CHAINS)]
+                chains.setdefault(int(chain), []).append((int(position), instance.replace("\\", "")))
+    if sorted(chains) != list(range(CHAINS)):
+        fail(f"{path} describes chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    for chain, flops in chains.items():
+        if [position for position, _ in flops] != list(range(len(flops))):
+            fail(f"{path} gives chain {chain} positions out of order")
+    return [[instance for _, instance in chains[k]] for k in range(CHAINS)]
 
 
-def used_masters(netlist):
-    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-    masters = set()
+def scan_flops(netlist):
+    pattern = re.compile(r"^\s*(SDFH\w*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    flops = set()
     with open(netlist) as text:
         for line in text:
             match = pattern.match(line)
-            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                masters.add(match.group(1))
-    return masters
+            if match:
+                flops.add(match.group(2).lstrip("\\"))
+    return flops
 
 
-def write_cell_models(masters, work):
-    vts = sorted({m.rsplit("_", 1)[1] for m in masters if "_ASAP7_75t_" in m})
-    libraries = []
-    for vt in vts:
-        for group in LIBRARY_GROUPS:
-            found = sorted(glob.glob(f"{PLATFORM}/lib/NLDM/asap7sc7p5t_{group}_{VT_TAGS[vt]}_TT_nldm_*.lib*"))
-            if not found:
-                fail(f"no {group} {VT_TAGS[vt]} Liberty in {PLATFORM}")
-            libraries.append(found[0])
-    models = os.path.join(work, "cells.v")
-    script = "".join(f"read_liberty -ignore_miss_func -ignore_miss_data_latch {lib}\n" for lib in libraries)
-    script += f"write_verilog -noattr {models}\n"
-    with open(os.path.join(work, "cells.ys"), "w") as ys:
-        ys.write(script)
-    result = subprocess.run(["yosys", "-q", "-s", os.path.join(work, "cells.ys")],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"yosys could not read the cell Liberty:\n{result.stderr[-2000:]}")
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
 
-    with open(models) as text:
-        defined = set(re.findall(r"^module\s+(\S+?)\s*\(", text.read(), re.M))
 
-    # The integrated clock gate is a statetable, which read_liberty leaves out.
-    extra = []
-    for master in sorted(masters - defined):
-        if master.startswith("ICG"):
-            extra.append(
-                f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
-                "  reg enable_latch;\n"
-                "  always @* if (!CLK) enable_latch = ENA | SE;\n"
-                "  assign GCLK = CLK & enable_latch;\n"
-                "endmodule\n")
-        elif re.match(r"(TAPCELL|FILLER|DECAP)", master):
-            extra.append(f"module {master} ();\nendmodule\n")
-    with open(models, "a") as text:
-        text.write("".join(extra))
-    return models
+def scan_input(text, instance):
+    """Span of the net on the SI pin of an instance in a netlist written by OpenROAD."""
+    start = text.find(f" {verilog_name(instance)} (")
+    if start < 0:
+        fail(f"{instance} is not in the netlist")
+    end = text.find(");", start)
+    match = re.compile(r"\.SI\(\s*(\\\S+ |[^\s()]+)\s*\)").search(text, start, end + 2)
+    if not match:
+        fail(f"{instance} has no SI connection in the netlist")
+    return match.span(1)
+
+
+# Feed the middle flop from the net that feeds the flop ahead of it. The chain
+# loses one stage, so what comes out is one cycle early and inverted.
+def break_chain(netlist, chain, flops, work):
+    middle = len(flops) // 2
+    skipped = flops[middle - 1]
+    target = flops[middle]
+    with open(netlist) as source:
+        text = source.read()
+    skipped_start, skipped_end = scan_input(text, skipped)
+    target_start, target_end = scan_input(text, target)
+    text = text[:target_start] + text[skipped_start:skipped_end] + text[target_end:]
+    broken = os.path.join(work, f"broken_chain{chain}.v")
+    with open(broken, "w") as copy:
+        copy.write(text)
+    print(f"chain {chain} broken: {target} (position {middle}) takes SI from the net "
+          f"{text[skipped_start:skipped_end].strip()} and bypasses {skipped}")
+    return broken
 
 
 def main():
@@ -90,6 +91,8 @@ def main():
     parser.add_argument("chains", help="scan_chains.tsv written by flow/scan_stitch.tcl")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan_shift"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--break", dest="broken_chain", type=int, metavar="CHAIN",
+                        help="bypass one flop of CHAIN in a copy of the netlist; the check must then fail")
     args = parser.parse_args()
 
     for path in (args.netlist, args.chains):
@@ -97,9 +100,28 @@ def main():
             fail(f"{path} is missing")
     os.makedirs(args.work, exist_ok=True)
 
-    lengths = read_chain_lengths(args.chains)
-    masters = used_masters(args.netlist)
-    models = write_cell_models(masters, args.work)
+    chains = read_chains(args.chains)
+    lengths = [len(flops) for flops in chains]
+
+    # Every scan flop of the netlist must sit in exactly one chain.
+    listed = [instance for flops in chains for instance in flops]
+    present = scan_flops(args.netlist)
+    if len(set(listed)) != len(listed):
+        fail(f"{args.chains} lists {len(listed) - len(set(listed))} flops twice")
+    if set(listed) != present:
+        fail(f"{len(present - set(listed))} scan flops of the netlist are in no chain, "
+             f"and {len(set(listed) - present)} chain entries are not in the netlist")
+
+    netlist = args.netlist
+    if args.broken_chain is not None:
+        if args.broken_chain not in range(CHAINS):
+            fail(f"no chain {args.broken_chain} to break")
+        netlist = break_chain(netlist, args.broken_chain, chains[args.broken_chain], args.work)
+
+    try:
+        models = write_cell_models(used_masters(netlist), args.work)
+    except ModelError as error:
+        fail(str(error))
     macro_models = sorted(glob.glob(os.path.join(ROOT, "tb", "macros", "*.v")))
 
     # build
@@ -109,24 +131,41 @@ def main():
         "--x-assign", "unique", "--x-initial", "unique",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING", "-Wno-MULTIDRIVEN",
         "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY",
-        os.path.join(ROOT, "tb", "scan", "scan_shift_tb.sv"), args.netlist, models, *macro_models,
+        os.path.join(ROOT, "tb", "scan", "scan_shift_tb.sv"), netlist, models, *macro_models,
     ]
     with open(os.path.join(args.work, "build.log"), "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            fail(f"verilator build failed, see {args.work}/build.log")
+        try:
+            built = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+        except OSError as error:
+            fail(f"verilator could not be started: {error}")
+    if not built:
+        fail(f"verilator build failed, see {args.work}/build.log")
 
     # shift
     plusargs = [f"+length{k}={length}" for k, length in enumerate(lengths)]
-    run = subprocess.run([os.path.join(args.work, "obj", "Vscan_shift_tb"),
-                          "+verilator+rand+reset+2", "+verilator+seed+7", *plusargs],
-                         capture_output=True, text=True, timeout=1800)
-    print(run.stdout, end="")
+    try:
+        run = subprocess.run([os.path.join(args.work, "obj", "Vscan_shift_tb"),
+                              "+verilator+rand+reset+2", "+verilator+seed+7", *plusargs],
+                             capture_output=True, text=True, timeout=RUN_SECONDS)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {RUN_SECONDS} s")
+    with open(os.path.join(args.work, "run.log"), "w") as log:
+        log.write(run.stdout + run.stderr)
+
+    # The bench prints its verdict ahead of the simulator's report, and the
+    # verdict must be the last line.
+    verdicts = [line for line in run.stdout.splitlines() if line.startswith(("SCAN PASS", "SCAN FAIL"))]
+    for line in run.stdout.splitlines():
+        if line.startswith("mismatch"):
+            print(line)
     print(f"chain lengths {lengths}")
-    if run.returncode != 0 or "SCAN PASS" not in run.stdout:
-        if "SCAN FAIL" not in run.stdout:
-            print("SCAN FAIL simulation ended without a verdict")
-            print(run.stderr[-2000:])
-        sys.exit(1)
+    if len(verdicts) != 1:
+        print(run.stderr[-2000:], end="")
+        fail("simulation ended without a verdict")
+    if run.returncode != 0 and verdicts[0].startswith("SCAN PASS"):
+        fail(f"simulation exited with status {run.returncode} after {verdicts[0]}")
+    print(verdicts[0])
+    sys.exit(0 if verdicts[0].startswith("SCAN PASS") else 1)
 
 
 if __name__ == "__main__":

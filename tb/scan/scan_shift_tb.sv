@@ -12,7 +12,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_out;
 
   int length [CHAINS];
-  bit pattern [CHAINS][MAX_LENGTH + EXTRA];
+  bit pattern [CHAINS][2 * MAX_LENGTH + EXTRA];
   int cycles;
   int source;
   bit expected;
@@ -52,7 +52,9 @@ module scan_shift_tb;
         longest = length[k];
       end
     end
-    cycles = longest + EXTRA;
+    // Each chain is filled once and then unloaded for a further chain
+    // length, so every flop passes on at least longest + EXTRA compared bits.
+    cycles = 2 * longest + EXTRA;
     for (int k = 0; k < CHAINS; k++) begin
       for (int t = 0; t < cycles; t++) begin
         pattern[k][t] = 1'($urandom);
