@@ -164,6 +164,33 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sorted $cut end] [expr {$parts - $left}]]]
 }
 
+# Sinks split into groups of at most max_sinks, each of which is then halved
+# again until it spans at most max_span um in x and in y. A group spread wide
+# gets long branch wires: in run r07 the latest groups spanned 84 to 132 um
+# and their branches took 80 to 105 ps, against about 63 ps for groups of
+# the same count within 50 um.
+proc span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc split_sinks_span {sinks max_sinks max_span} {
+  set groups {}
+  set parts [expr {max(1, ([llength $sinks] + $max_sinks - 1) / $max_sinks)}]
+  foreach group [split_sinks $sinks $parts] {
+    if {[llength $group] > 1 && [span $group] > $max_span} {
+      foreach half [split_sinks $group 2] {
+        lappend groups {*}[split_sinks_span $half $max_sinks $max_span]
+      }
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 proc centroid {sinks} {
   set count [llength $sinks]
   set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
@@ -177,6 +204,7 @@ proc centroid {sinks} {
 # that no copy drives more than gate_sinks registers, and every copy stands
 # among its own registers. The copies share the gate's enable and test enable.
 set gate_sinks 150
+set group_span [expr {[info exists ::env(CTS_GROUP_SPAN)] ? $::env(CTS_GROUP_SPAN) : 60.0}]
 set gate_copies 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -188,10 +216,11 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm {*}[pin_location $iterm]]
     }
   }
-  set parts [expr {([llength $sinks] + $gate_sinks - 1) / $gate_sinks}]
-  if {$parts < 2} continue
+  if {![llength $sinks]} continue
+  set groups [split_sinks_span $sinks $gate_sinks $group_span]
+  if {[llength $groups] < 2} continue
   set index 0
-  foreach group [split_sinks $sinks $parts] {
+  foreach group $groups {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -245,7 +274,7 @@ insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [[$core_mux_output getNet] g
 # at its driver towards the median group of its clock.
 set group_sinks 150
 set top_fanout 4
-set top_leaf_sinks 12
+set top_leaf_sinks [expr {[info exists ::env(CTS_TOP_LEAF_SINKS)] ? $::env(CTS_TOP_LEAF_SINKS) : 12}]
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 
 proc driven_inputs {net} {
@@ -302,9 +331,10 @@ foreach clock {core_clk ctl_clk rx_clk} {
       lappend ungated $sink
     }
   }
-  set parts [expr {([llength $ungated] + $group_sinks - 1) / $group_sinks}]
+  set groups [split_sinks_span $ungated $group_sinks $group_span]
+  set parts [llength $groups]
   set index 0
-  foreach group [split_sinks $ungated $parts] {
+  foreach group $groups {
     set net [new_clock_buffer "${clock}_group_[incr index]" $root_net [centroid $group]]
     move_sinks $group $net
     lappend clk_nets [$net getName]
@@ -391,14 +421,19 @@ proc clock_groups {clock} {
   return $groups
 }
 
-# Each group is padded up to the median of its clock's group means. Groups
-# later than that are left as they are: hanging them higher up the top tree
-# loaded its upper nets and made the latest group later still.
+# Each group is padded up to the upper quartile of its clock's group means
+# (CTS_PAD_QUANTILE overrides it for trials). Groups later than that are left
+# as they are: hanging them higher up the top tree loaded its upper nets and
+# made the latest group later still. On the placement of run r08, padding to
+# the upper quartile instead of the median narrowed the late-arrival window
+# over all three trees from 285.5-352.0 ps to 298.5-347.7 ps, with the 60 um
+# group span in both.
+set pad_quantile [expr {[info exists ::env(CTS_PAD_QUANTILE)] ? $::env(CTS_PAD_QUANTILE) : 0.75}]
 set pads 0
 foreach clock {core_clk ctl_clk rx_clk} {
   set groups [clock_groups $clock]
   set means [lsort -real [lmap group $groups {lindex $group 3}]]
-  set target [lindex $means [expr {([llength $means] - 1) / 2}]]
+  set target [lindex $means [expr {int(round($pad_quantile * ([llength $means] - 1)))}]]
   foreach group $groups {
     lassign $group driver input pins
     lassign [pad_clock $pad_buffer [pin_location [$driver findITerm $input]] \

@@ -29,8 +29,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# Only hold is mended here. Setup reads 20 to 45 ps worse on global route
-# wires than once extracted, so a setup repair here would over-repair.
+# Setup, then hold, on global route wires
+# Setup reads 20 to 45 ps worse on global route wires than once extracted,
+# so a repair to zero slack here over-repairs by about that much. Run r06
+# showed that the placement estimate is the worse guide: repair there ended
+# at -0.84 ps and the routed, extracted block at -69.1 ps.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
+
 estimate_parasitics -global_routing
 set hold_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -40,7 +40,9 @@ report_tns
 # Only new cells move in the legalization that follows. Every other cell is
 # locked for it, so routed wires stay where they are.
 set placed {}
+set old [dict create]
 foreach inst [$block getInsts] {
+  dict set old [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed $inst
   }
@@ -64,11 +66,10 @@ foreach inst $placed {
 check_placement -verbose
 
 # Nets that gained or lost a pin keep a routed wire to the old pin, so their
-# wires go and the router makes them again.
-set old [dict create]
-foreach inst $placed {
-  dict set old [$inst getName] 1
-}
+# wires go and the router makes them again. Only the new cells' nets are
+# touched. In run r06 the old set held only the PLACED cells, so every net
+# of the SRAMs and other fixed cells lost its wire as well (1,993 nets for
+# 13 hold buffers), and the incremental route grew past 1.28 million markers.
 set touched 0
 foreach inst [$block getInsts] {
   if {[dict exists $old [$inst getName]]} continue

@@ -26,6 +26,15 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Slew and capacitance repair, shift mode only
+# The tree copied the clock gates, and every copy's test enable hangs on the
+# scan_en tree that was buffered before it. In run r06 those pins saw up to
+# 0.58 ns of slew at SS against the kit's 0.32 ns. The repair runs in shift,
+# where scan_en is not held constant, and leaves the clock nets alone.
+if {$mode eq "shift"} {
+  repair_design -verbose
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -45,6 +54,9 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # legalize
 detailed_placement
+if {$mode eq "shift"} {
+  report_check_types -max_slew -max_capacitance -violators
+}
 check_placement -verbose
 estimate_parasitics -placement
 

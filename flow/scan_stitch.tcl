@@ -99,6 +99,32 @@ proc port_input_net {bterm} {
   return $net
 }
 
+# A scan input port feeds the chain through a port buffer. Port buffering
+# before stitching sees no load on an unused scan_in, so one is added here
+# where the port has none, next to its pin, and every load moves behind it.
+proc scan_in_net {bterm chain} {
+  global block buffer_master
+  set net [port_input_net $bterm]
+  if {$net ne [$bterm getNet]} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [bterm_center $bterm] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
 proc bterm_center {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -315,13 +341,15 @@ foreach inst [$block getInsts] {
 # stitch
 set lockup_master [$db findMaster $lockup_master_name]
 set buffer_master [$db findMaster $buffer_master_name]
+set scan_out_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [port_input_net [$block findBTerm scan_mode]]
 set chain_file [open $report_dir/scan_chains.tsv w]
 puts $chain_file "# chain\tposition\tinstance\ttree"
 set table {}
 foreach chain [lsort -integer [array names chain_order]] {
   set order $chain_order($chain)
   set in_bterm [$block findBTerm "scan_in\[$chain\]"]
-  set previous_net [port_input_net $in_bterm]
+  set previous_net [scan_in_net $in_bterm $chain]
   set previous_inst NULL
   set lockups 0
   lassign [bterm_center $in_bterm] px py
@@ -365,6 +393,19 @@ foreach chain [lsort -integer [array names chain_order]] {
     puts $chain_file "$chain\t$position\t[$inst getName]\t$tree_of_inst($inst)"
     incr position
   }
+
+  # In func the RTL holds scan_out at 0, and the last flop of a chain may
+  # have no reset, so the chain reaches its port through an AND with
+  # scan_mode. Without it the gate-level four-state simulation saw scan_out
+  # unknown after reset.
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  lassign [$previous_inst getLocation] gx gy
+  $gate setLocation $gx $gy
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_mode_net
+  set previous_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $previous_net
 
   # Free scan_out from its tie cell: walk back through the port buffers to
   # the tie and move the pin that leads to the port onto the chain.
