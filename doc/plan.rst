@@ -661,6 +661,9 @@ Modes
 There are 16 scan chains, stitched by location, with a lockup latch wherever a
 chain passes from one clock tree to another and no chain ending on the first
 flop of a synchronizer. Only the reset synchronizer flops are left out of scan.
+Each scan_in reaches its chain through a port buffer, and each chain reaches
+its scan_out through an AND with scan_mode, so that scan_out is 0 in func as
+the RTL has it rather than the value of a flop that may have no reset.
 At about 12,400 flops a chain holds about 775, and the longest chain may be at
 most 5% longer than the shortest. Clock gates, clock muxes, synchronizers and
 SRAMs sit behind wrappers (clock_gate, clock_mux, sync_2ff, reset_sync,
@@ -783,12 +786,17 @@ Each tree is built in two parts. The tree builder on its own puts the clock
 gates on a separate macro tree whose leaf nets spread over most of a quadrant,
 which left the gates' clock pins 140 ps apart in run r05. A group driver is
 therefore either a clock gate, copied until each copy drives at most 150
-registers, or a buffer over at most 150 of the ungated registers. A top tree
-of fixed depth and fanout four, with each buffer at the centroid of the group
-drivers below it, reaches every group driver through the same number of
-buffers. The tree builder then builds only the branches below the group
-drivers, and each group that arrives early gets small pad buffers ahead of its
-driver, up to the median group of its clock.
+registers, or a buffer over at most 150 of the ungated registers. A group that
+spans more than 60 um is halved again, since the widest groups of run r07
+(84 to 132 um) had branches 20 to 40 ps slower than compact groups of the same
+count. A top tree of fixed depth and fanout four, with each buffer at the
+centroid of the group drivers below it, reaches every group driver through the
+same number of buffers. The tree builder then builds only the branches below
+the group drivers, and each group that arrives early gets small pad buffers
+ahead of its driver, up to the upper quartile of its clock's group means.
+Padding to the upper quartile rather than the median moves the core mean from
+about 292 to 303 ps, over the 290 ps budget, but it narrows the window of late
+arrivals over all three trees from 77.6 to 50.3 ps at placement in run r08.
 
 The SRAM clock pins hang on the core tree about 40 ps ahead of their port
 registers. The sizes follow in `Hold budget`_. Skew within a clock is

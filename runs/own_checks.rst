@@ -25,6 +25,18 @@ in the build folder and are not kept. This page lists what was run.
    * - four-state check (tb/fourstate/run.sh)
      - a copy of the RTL with axi_irq left without reset
      - ``axi_irq unknown at a core_clk edge``, exit 1
+   * - four-state check on a netlist (tb/fourstate/run.sh --netlist)
+     - the scan-stitched netlist of run r08 with the D input of the axi_irq
+       register fed from its own QN, so that it never leaves X
+     - ``axi_irq unknown at a core_clk edge``, ``FOURSTATE FAIL``, exit 1.
+       The first stitched netlist of r08, before scan_out was gated, also
+       failed (scan_out unknown, 800 samples); the gated one passes
+   * - scan shift simulation (flow/checks/scan_shift.py --break 5, make
+       check_scan_shift_broken)
+     - the scan-stitched netlist of run r08 with one flop of chain 5 bypassed
+       (position 631 takes its SI from the flop ahead of the one it skips)
+     - ``SCAN FAIL 700 of 22283 bits wrong``, every mismatch on chain 5, exit
+       1; the unbroken netlist passes with 22,283 bits
    * - floorplan and scan check (flow/check_floorplan.py)
      - the placed che_node with u_bank0 turned R180, and a settings copy with
        MAX_ROUTING_LAYER = M8
@@ -44,5 +56,6 @@ SLVT and utilization scripts (flow/checks/) were brought up and shown to fail
 on bad inputs on a small development design before che_node was placed (a
 moved SI connection, hold repair at an 80 ps margin, delay cells on one
 pointer bit, half the LVT cells swapped to SLVT). Those demonstrations are not
-che_node results, and the scripts have not yet been run on a routed che_node
-database.
+che_node results. The scripts ran on the routed che_node database from run r06
+on; the scan shift simulation and the four-state check on a netlist were
+shown to fail on che_node itself in run r08, as listed above.
