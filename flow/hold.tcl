@@ -1,4 +1,5 @@
-# Hold repair on extracted wires after detailed routing, one mode a session at SS, TT and FF
+# Repair on extracted wires after detailed routing, one mode a session at SS,
+# TT and FF: slew in both modes, setup in func, hold in both modes
 source $::env(CHE_ROOT)/flow/setup.tcl
 source $root/flow/corners.tcl
 
@@ -22,6 +23,11 @@ foreach corner {ss tt ff} {
   read_spef -corner $corner $results/$input.spef
 }
 
+# Wire resistance and capacitance for the nets that repair adds or changes,
+# which have no extracted values yet.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,12 +48,36 @@ report_tns
 set placed {}
 set old [dict create]
 foreach inst [$block getInsts] {
-  dict set old [$inst getName] 1
+  dict set old [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed $inst
   }
 }
 global_route -start_incremental
+
+# Slew
+# The sign-off of run r08 found 192 pins over the kit's 0.32 ns at SS on
+# extracted wires: the scan_mode net (its AND gates at the scan outputs and
+# the clock-mux selects, up to 0.47 ns), a few scan_en pins, and the long
+# outputs of the SRAM read registers (up to 0.37 ns). Repair before routing
+# saw scan_mode only as a constant, so in shift it is freed for this repair
+# and held again for the rest. A 10% margin covers the rerouted nets.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_mode]
+}
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Setup, mode func only. In run r08 one clock-gate enable missed by 11.5 ps
+# at SS on extracted wires, through a net that reaches the gate's copies.
+# Only new buffers and new sizes are allowed: a swapped pin, a removed
+# buffer or a cloned gate would leave routed wire on pins that changed nets.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
 
 # The wires are extracted, so the margin covers only the few ps that the
 # chip's flat timing reads worse than the block alone.
@@ -56,6 +86,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
+# A cell given a new size may be wider, so it is not locked either.
+set placed [lmap inst $placed {
+  if {[dict get $old [$inst getName]] ne [[$inst getMaster] getName]} continue
+  set inst
+}]
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
 }
@@ -66,13 +101,19 @@ foreach inst $placed {
 check_placement -verbose
 
 # Nets that gained or lost a pin keep a routed wire to the old pin, so their
-# wires go and the router makes them again. Only the new cells' nets are
-# touched. In run r06 the old set held only the PLACED cells, so every net
-# of the SRAMs and other fixed cells lost its wire as well (1,993 nets for
-# 13 hold buffers), and the incremental route grew past 1.28 million markers.
+# wires go and the router makes them again. Only the nets of new cells and
+# of cells given another size are touched, since a new size moves the pins.
+# In run r06 the old set held only the PLACED cells, so every net of the
+# SRAMs and other fixed cells lost its wire as well (1,993 nets for 13 hold
+# buffers), and the incremental route grew past 1.28 million markers.
+# The incremental global route already drops the wires of nets that the
+# repair edits, so the count of removed wires does not tell whether anything
+# changed; the count of new and resized cells does.
 set touched 0
+set changed 0
 foreach inst [$block getInsts] {
-  if {[dict exists $old [$inst getName]]} continue
+  if {[dict exists $old [$inst getName]] && [dict get $old [$inst getName]] eq [[$inst getMaster] getName]} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -81,11 +122,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "wires removed from $touched nets"
+puts "$changed cells added or resized, wires removed from $touched nets"
 global_route -end_incremental -congestion_report_file $reports/congestion_hold_$mode.rpt
 
 # detailed route
-detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+# With no cell added or resized the routed database stands as it is, and the
+# router, which takes about 20 minutes and 35 GB only to load this block, is
+# not started.
+if {$changed > 0} {
+  detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "no cell added or resized, detailed routing not run"
+}
 check_antennas -report_file $reports/hold_${mode}_antenna.rpt
 
 report_worst_slack -max

@@ -89,3 +89,13 @@ synthesis. A record of each run that decided something is beside this file.
      - 
      - 14,906
      - r07_two_part_trees.rst
+   * - r08
+     - 082dd86
+     - GDS, whole sign-off run and own checks, from an empty build folder
+     - -11.5 routed, extracted (one clock-gate enable)
+     - -0.011
+     - +0.34
+     - 0
+     - 0
+     - 14,906
+     - r08_gated_scan_ports_split_groups.rst
