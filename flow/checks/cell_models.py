@@ -17,14 +17,20 @@ class ModelError(Exception):
     pass
 
 
-def used_masters(netlist):
-    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-    masters = set()
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+
+
+def instances(netlist):
+    """(master, instance name) of every cell instance in a flat netlist written by OpenROAD."""
     with open(netlist) as text:
         for line in text:
-            match = pattern.match(line)
+            match = INSTANCE.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                masters.add(match.group(1))
+                yield match.group(1), match.group(2).lstrip("\\")
+
+
+def used_masters(netlist):
+    masters = {master for master, _ in instances(netlist)}
     return masters
 
 

@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-from cell_models import ModelError, used_masters, write_cell_models
+from cell_models import ModelError, instances, used_masters, write_cell_models
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CHAINS = 16
@@ -38,13 +38,7 @@ def read_chains(path):
 
 
 def scan_flops(netlist):
-    pattern = re.compile(r"^\s*(SDFH\w*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-    flops = set()
-    with open(netlist) as text:
-        for line in text:
-            match = pattern.match(line)
-            if match:
-                flops.add(match.group(2).lstrip("\\"))
+    flops = {name for master, name in instances(netlist) if master.startswith("SDFH")}
     return flops
 
 
