@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the placed block: openroad -python check_floorplan.py CONFIG FLOORPLAN_ODB PLACED_ODB
+# Floorplan and scan targets on the placed or routed block: openroad -python check_floorplan.py CONFIG FLOORPLAN_ODB PLACED_ODB
 
 import os
 import re
@@ -266,6 +266,7 @@ def main():
     plain = []
     scan = 0
     tied = 0
+    lockups = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if not is_flop(master):
@@ -279,11 +280,14 @@ def main():
             source = driver(si) if si else None
             if source is not None and source.getMaster().getName().startswith("TIELO"):
                 tied += 1
+        elif master.getName().startswith("DLL") and inst.getName().startswith("scan_lockup_"):
+            # lockup latches that scan stitching puts between two trees
+            lockups += 1
         elif not RESET_SYNC_FLOP.match(inst.getName()):
             plain.append(inst.getName())
     check(scan_en is not None, "scan_en net present")
     check(not plain, f"every flop but the reset synchronizers is a scan flop on scan_en ({len(plain)} not: {plain[:5]})")
-    print(f"info  {scan} scan flops, {scan - tied} stitched, {tied} with SI still tied low")
+    print(f"info  {scan} scan flops, {scan - tied} stitched, {tied} with SI still tied low, {lockups} lockup latches")
     gates = [i for i in block.getInsts() if i.getMaster().getName().startswith("ICG")]
     open_gates = [g for g in gates if driven_from_port(g.findITerm("SE").getNet(), "scan_en")]
     check(len(open_gates) == len(gates), f"{len(open_gates)} of {len(gates)} clock gates open on scan_en")

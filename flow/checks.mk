@@ -20,8 +20,8 @@ define run_check
 	  status=$$?; grep -v '^\[INFO' $(CHECK_WORK)/$(2).txt; exit $$status
 endef
 
-.PHONY: checks check_scan_shift check_scan_shift_broken check_fourstate check_hold check_skew check_gray check_slvt check_utilization
-checks: check_scan_shift check_scan_shift_broken check_fourstate check_hold check_skew check_gray check_slvt check_utilization
+.PHONY: checks check_floorplan_routed check_scan_shift check_scan_shift_broken check_fourstate check_hold check_skew check_gray check_slvt check_utilization
+checks: check_floorplan_routed check_scan_shift check_scan_shift_broken check_fourstate check_hold check_skew check_gray check_slvt check_utilization
 
 # scan shift and four-state simulation of the netlist
 CHECK_SIM_THREADS ?= 2
@@ -51,6 +51,11 @@ check_scan_shift_broken:
 
 check_fourstate:
 	FOURSTATE_DIR=$(CHECK_WORK)/fourstate $(CHE_ROOT)/tb/fourstate/run.sh --netlist $(CHECK_NETLIST)
+
+# the floorplan and scan check of the placed block, on the routed database
+check_floorplan_routed:
+	openroad -no_init -no_splash -exit -python $(CHE_ROOT)/flow/check_floorplan.py \
+	  $(CHE_ROOT)/flow/config.mk $(CHE_BUILD)/results/2_3_tapcell.odb $(CHECK_ROUTED)
 
 check_hold:
 	$(call run_check,$(CHECK_ROUTED),hold_report)

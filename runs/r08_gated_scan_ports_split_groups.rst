@@ -171,3 +171,10 @@ before routing still placed 7,912 buffers, against 7,602 with the r07
 trees, so the narrower trees did not shrink the scan class. Why the SI
 paths between neighbouring flops need that much delay at this skew was not
 read from the paths in this run.
+
+The floorplan and scan check of the placed block (flow/check_floorplan.py)
+was also run on the routed database. It first failed on the 11 lockup
+latches, which it counted as flops left out of scan; it now counts latches
+named scan_lockup_* apart, and passes on the routed database with 20,197
+scan flops, all stitched, 11 lockup latches and 160 of 160 clock gates open
+on scan_en. ``make checks`` runs it as check_floorplan_routed.
