@@ -271,7 +271,7 @@ insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [[$core_mux_output getNet] g
 # registers that no gate sits above. The top tree, built here, reaches every
 # group driver through the same number of buffers. The tree builder then
 # builds only the branches below the group drivers, and each group is padded
-# at its driver towards the median group of its clock.
+# at its driver towards the upper quartile of its clock's groups.
 set group_sinks 150
 set top_fanout 4
 set top_leaf_sinks [expr {[info exists ::env(CTS_TOP_LEAF_SINKS)] ? $::env(CTS_TOP_LEAF_SINKS) : 12}]

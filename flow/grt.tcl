@@ -24,7 +24,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global route wires
-repair_design
+# The 15% slew margin covers the gap to extracted wires: in run r08 the
+# outputs of SRAM read registers, repaired here to the kit's 0.32 ns, reached
+# up to 0.37 ns at SS once routed.
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

@@ -31,8 +31,15 @@ if {$mode eq "shift"} {
 # scan_en tree that was buffered before it. In run r06 those pins saw up to
 # 0.58 ns of slew at SS against the kit's 0.32 ns. The repair runs in shift,
 # where scan_en is not held constant, and leaves the clock nets alone.
+# scan_mode is freed for it as well: held at 1, its net (clock-mux selects
+# and the AND gates at the scan outputs) was never buffered, and it reached
+# 0.47 ns once routed in run r08. The 20% margin covers the gap between these
+# estimates and extracted wires, which left 25 test enables at up to 0.335 ns
+# at FF in r08 after a repair to the bare limit.
 if {$mode eq "shift"} {
-  repair_design -verbose
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 1 [get_ports scan_mode]
 }
 
 report_worst_slack -max

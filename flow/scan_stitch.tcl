@@ -125,6 +125,19 @@ proc scan_in_net {bterm chain} {
   return $buffered
 }
 
+# A cell placed at x y (dbu) until legalized, with each {pin net} connected.
+proc new_cell {master name x y connections} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach connection $connections {
+    lassign $connection pin net
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
 proc bterm_center {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -398,14 +411,10 @@ foreach chain [lsort -integer [array names chain_order]] {
   # have no reset, so the chain reaches its port through an AND with
   # scan_mode. Without it the gate-level four-state simulation saw scan_out
   # unknown after reset.
-  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
-  lassign [$previous_inst getLocation] gx gy
-  $gate setLocation $gx $gy
-  $gate setPlacementStatus PLACED
-  [$gate findITerm A] connect $previous_net
-  [$gate findITerm B] connect $scan_mode_net
-  set previous_net [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm Y] connect $previous_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  new_cell $scan_out_gate_master "scan_out_gate_$chain" {*}[$previous_inst getLocation] \
+    [list [list A $previous_net] [list B $scan_mode_net] [list Y $gated_net]]
+  set previous_net $gated_net
 
   # Free scan_out from its tie cell: walk back through the port buffers to
   # the tie and move the pin that leads to the port onto the chain.
@@ -437,12 +446,8 @@ foreach chain [lsort -integer [array names chain_order]] {
         $driver disconnect
       }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    lassign [$previous_inst getLocation] px py
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $port_net
+    new_cell $buffer_master "scan_out_buffer_$chain" {*}[$previous_inst getLocation] \
+      [list [list A $previous_net] [list Y $port_net]]
   } else {
     $load disconnect
     $load connect $previous_net

@@ -178,3 +178,28 @@ latches, which it counted as flops left out of scan; it now counts latches
 named scan_lockup_* apart, and passes on the routed database with 20,197
 scan flops, all stitched, 11 lockup latches and 160 of 160 clock gates open
 on scan_en. ``make checks`` runs it as check_floorplan_routed.
+
+Repair after routing (make hold), tried
+---------------------------------------
+
+The post-route repair stage was run on this routed database. Its first try
+stopped with an error in mode func (RSZ-0089, no wire resistance for the
+buffers that setup repair would add) after the shift session had written a
+database without routing its new hold buffers: the incremental global
+route had already dropped the wires of the edited nets, so the count of
+removed wires that decided whether to route read 0. Both faults are fixed
+(the platform's wire RC is read, and the count is now of new and resized
+cells). The second try, in mode shift, repaired 115 slew violations with
+203 buffers and added 19 hold buffers (223 cells added or resized). Its
+incremental detailed route then worked through the whole block, with 0
+markers, and grew to 49 GB at 20% of its first pass, where the kernel
+stopped it for lack of memory (the machine has 47 GB). The stage stays
+outside the chain to GDS; why the router takes up every worker region for
+223 edited cells was not found.
+
+For the next run, the repair before routing frees scan_mode as well as
+scan_en for its slew repair in shift, with a 20% margin, and the repair on
+global route wires keeps a 15% slew margin. A trial of the new shift repair
+on this run's tree (placement parasitics) found 225 slew and 5 capacitance
+violations and inserted 489 buffers in 224 nets; the run through routing
+was not made.
