@@ -88,3 +88,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 9216
+
+# outline fixed at RTL freeze: a 265.572 x 177.120 um core at 56% utilization, 3:2, with a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 48000
