@@ -1,6 +1,6 @@
 # Fill, final database, netlist and parasitics
 source $::env(CHE_ROOT)/flow/setup.tcl
-read_db $results/5_2_route.odb
+read_db $results/5_4_eco.odb
 set final $::env(CHE_BUILD)/final
 file mkdir $final
 

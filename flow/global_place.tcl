@@ -15,6 +15,23 @@ unset_case_analysis $mode_ports
 buffer_ports
 set_case_analysis 0 $mode_ports
 
+# scan_clk is no clock in func.sdc, so buffer_ports gave it a BUFx2 of LVT
+# ahead of the three root muxes, which made its insertion in run r08 363 ps
+# against 350. The port sits next to the muxes and drives them directly, as
+# the functional clock ports do.
+set scan_clock_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+set port_buffers {}
+foreach iterm [$scan_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [get_cells [$inst getName]]
+  }
+}
+if {[llength $port_buffers] != 1} {
+  error "expected one port buffer on scan_clk, found [llength $port_buffers]"
+}
+remove_buffers {*}$port_buffers
+
 # pins in their regions, ordered by a first placement without them
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $root/flow/pins.tcl

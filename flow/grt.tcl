@@ -12,7 +12,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The clock tree stays on M4 and above, where its estimate was made.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers 0.25
+# Capacity adjustments by layer push long nets up. With a flat 0.25, run r08
+# used 39% of M2 against 7.5% of M5 and 1% of M7, and detailed routing took
+# 1 h 32 min and 40 GB. On the r08 placement these values took M2 demand down
+# by 36% and M3 by 18%, with no overflow.
+foreach {layer adjustment} {M2 0.6 M3 0.5 M4 0.4 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route
 # global_route stops with an error on any overflow, so detailed routing never
@@ -27,18 +33,25 @@ report_worst_slack -min
 # The 15% slew margin covers the gap to extracted wires: in run r08 the
 # outputs of SRAM read registers, repaired here to the kit's 0.32 ns, reached
 # up to 0.37 ns at SS once routed.
+# The mode ports are released for the slew repair, since the limit holds in
+# both modes: in run r08 scan_en reached clock-gate test enables at 0.335 ns
+# at FF.
+set mode_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $mode_ports
 repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 $mode_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # Setup, then hold, on global route wires
-# Setup reads 20 to 45 ps worse on global route wires than once extracted,
-# so a repair to zero slack here over-repairs by about that much. Run r06
-# showed that the placement estimate is the worse guide: repair there ended
-# at -0.84 ps and the routed, extracted block at -69.1 ps.
+# Run r06 showed that the placement estimate is the worse guide: repair there
+# ended at -0.84 ps and the routed, extracted block at -69.1 ps. Run r08,
+# repaired here to +0.25 ps, ended at -11.5 ps extracted, on a clock-gate
+# enable whose net reaches gate copies spread over the gate's registers, so
+# the repair keeps a 15 ps margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt

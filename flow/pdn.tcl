@@ -14,7 +14,10 @@ set mesh $::env(PDN_MESH_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+# M5 at half the pitch of M6. In run r08 the drop gathered on the M2 rails
+# between M5 straps (11.7 mV at a pair of clock buffers at a row end), while
+# global routing used only 7.5% of M5.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 2}] -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch [expr {$mesh / 2}] -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.48 -pitch $mesh -offset 2.0

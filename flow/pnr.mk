@@ -28,22 +28,23 @@ $(eval $(call pnr_stage,repair_shift,$(CHE_RESULTS)/4_1_cts.odb,repair,$(CHE_MOD
 $(eval $(call pnr_stage,repair_func,$(CHE_RESULTS)/4_2_repair_shift.odb,repair,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/4_3_repair.odb))
 $(eval $(call pnr_stage,grt,$(CHE_RESULTS)/4_3_repair.odb,grt,$(CHE_SDC),,$(CHE_RESULTS)/5_1_grt.odb))
 $(eval $(call pnr_stage,drt,$(CHE_RESULTS)/5_1_grt.odb,drt,,,$(CHE_RESULTS)/5_2_route.odb))
-$(eval $(call pnr_stage,finish,$(CHE_RESULTS)/5_2_route.odb,finish,,,$(CHE_FINAL)/che_node.spef))
 
-# Hold repair on extracted wires, kept out of the chain to finish. Its
-# incremental detailed route in run r06 took up every routed net again (1.28
-# million markers at 30% of the first pass, 47 GB) and was stopped.
-$(eval $(call pnr_stage,hold_shift,$(CHE_RESULTS)/5_2_route.odb,hold,$(CHE_MODE_SDC),CHE_MODE=shift,$(CHE_RESULTS)/5_3_hold_shift.odb))
-$(eval $(call pnr_stage,hold_func,$(CHE_RESULTS)/5_3_hold_shift.odb,hold,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/5_4_hold.odb))
+# ECO on the routed block: repair on extracted wires, func then shift, each in
+# a session of its own that leaves the edited nets unwired, then one detailed
+# route of those nets in a fresh session.
+$(eval $(call pnr_stage,eco_func,$(CHE_RESULTS)/5_2_route.odb,eco,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/5_3_eco_func.odb))
+$(eval $(call pnr_stage,eco_shift,$(CHE_RESULTS)/5_3_eco_func.odb,eco,$(CHE_MODE_SDC),CHE_MODE=shift,$(CHE_RESULTS)/5_3_eco_shift.odb))
+$(eval $(call pnr_stage,eco_route,$(CHE_RESULTS)/5_3_eco_shift.odb,eco_route,,,$(CHE_RESULTS)/5_4_eco.odb))
+$(eval $(call pnr_stage,finish,$(CHE_RESULTS)/5_4_eco.odb,finish,,,$(CHE_FINAL)/che_node.spef))
 
 # The database, DEF and netlist are written before the SPEF, in the same session.
 $(CHE_FINAL)/che_node.odb $(CHE_FINAL)/che_node.def $(CHE_FINAL)/che_node.v: $(CHE_FINAL)/che_node.spef
 	@test -f $@
 
-.PHONY: repair route hold
+.PHONY: repair route eco
 repair: repair_func
 route: drt
-hold: hold_func
+eco: eco_route
 
 # GDS
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, so the

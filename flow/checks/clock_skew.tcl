@@ -14,19 +14,23 @@ if {![info exists ::env(CHECK_MODE)]} {
   foreach row $rows {
     lassign $row mode corner clock sinks early late skew note
     set verdict ""
-    if {$skew > $skew_limit} {
+    if {$clock eq "core_ctl_gate_enable"} {
+      set verdict "reported, not judged"
+    } elseif {$skew > $skew_limit} {
       set verdict "skew over $skew_limit"
       set failed 1
     }
-    if {$clock ne "core_ctl_crossing" && $late > $insertion_limit} {
+    if {$clock ni {core_ctl_crossing core_ctl_gate_enable} && $late > $insertion_limit} {
       set verdict "$verdict insertion over $insertion_limit"
       set failed 1
     }
-    set worst_skew [expr {max($worst_skew, $skew)}]
-    if {$clock ne "core_ctl_crossing"} {
+    if {$clock ne "core_ctl_gate_enable"} {
+      set worst_skew [expr {max($worst_skew, $skew)}]
+    }
+    if {$clock ni {core_ctl_crossing core_ctl_gate_enable}} {
       set worst_insertion [expr {max($worst_insertion, $late)}]
     }
-    if {$clock eq "core_ctl_crossing"} {
+    if {$clock in {core_ctl_crossing core_ctl_gate_enable}} {
       lassign {- -} early late
     } else {
       set early [format %.1f $early]
@@ -105,11 +109,18 @@ foreach name [lsort [array names register_arrivals]] {
 }
 
 # Each core-ctl crossing: its capture register against every register of the
-# other clock that launches into it.
+# other clock that launches into it. The specification sets the limit at
+# crossing flops. A clock gate's enable is captured by the gate's own latch at
+# the gate's clock pin, which sits a branch above its registers by design, so
+# those pairs are reported on a row of their own and not judged; sign-off
+# times their setup and hold.
 if {[llength [get_clocks -quiet {core_clk ctl_clk}]] == 2} {
   set worst 0.0
   set worst_pair "none"
   set pairs 0
+  set gate_worst 0.0
+  set gate_pair "none"
+  set gate_pairs 0
   foreach {from to} {core_clk ctl_clk ctl_clk core_clk} {
     set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -134,6 +145,14 @@ if {[llength [get_clocks -quiet {core_clk ctl_clk}]] == 2} {
           continue
         }
         set skew [expr {abs($capture - [clock_arrival $clock_pin])}]
+        if {[string match ICG* [get_property [sta::Pin_instance $end_pin] ref_name]]} {
+          incr gate_pairs
+          if {$skew > $gate_worst} {
+            set gate_worst $skew
+            set gate_pair "[get_full_name $launch_cell]->[get_full_name [sta::Pin_instance $end_pin]]"
+          }
+          continue
+        }
         incr pairs
         if {$skew > $worst} {
           set worst $skew
@@ -143,5 +162,6 @@ if {[llength [get_clocks -quiet {core_clk ctl_clk}]] == 2} {
     }
   }
   puts "ROW $mode $corner core_ctl_crossing $pairs 0 0 $worst [list worst_pair=$worst_pair]"
+  puts "ROW $mode $corner core_ctl_gate_enable $gate_pairs 0 0 $gate_worst [list worst_pair=$gate_pair]"
 }
 puts "SCENE DONE"

@@ -1,13 +1,18 @@
-# Repair on extracted wires after detailed routing, one mode a session at SS,
-# TT and FF: slew in both modes, setup in func, hold in both modes
+# ECO repair on extracted wires after detailed routing, one mode a session
+# at SS, TT and FF: slew in both modes, setup in func, hold in both modes.
+# The edited nets lose their wires and keep global-route guides; one detailed
+# route in a session of its own (flow/eco_route.tcl) then wires them all.
 source $::env(CHE_ROOT)/flow/setup.tcl
 source $root/flow/corners.tcl
 
-# Shift goes first, as in the repair before routing. Each mode is a round of
-# its own with an incremental route, because the port budgets of both SDCs
-# are measured on one set of clocks and cannot share a session.
+# Func goes first, so that setup and func hold are repaired on a fully
+# extracted block. The shift session then sees the nets that func edited
+# without wires, and so without parasitics; shift has over 0.8 ns of setup
+# slack, and its hold paths run from scan-flop outputs into SI pins, which
+# func repair does not edit. Each mode is a session of its own, because the
+# port budgets of both SDCs are measured on one set of clocks.
 set mode $::env(CHE_MODE)
-set stages {shift {5_2_route 5_3_hold_shift} func {5_3_hold_shift 5_4_hold}}
+set stages {func {5_2_route 5_3_eco_func} shift {5_3_eco_func 5_3_eco_shift}}
 lassign [dict get $stages $mode] input output
 read_db $results/$input.odb
 set block [ord::get_db_block]
@@ -123,19 +128,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$changed cells added or resized, wires removed from $touched nets"
-global_route -end_incremental -congestion_report_file $reports/congestion_hold_$mode.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$mode.rpt
 
-# detailed route
-# With no cell added or resized the routed database stands as it is, and the
-# router, which takes about 20 minutes and 35 GB only to load this block, is
-# not started.
-if {$changed > 0} {
-  detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
-} else {
-  puts "no cell added or resized, detailed routing not run"
-}
-check_antennas -report_file $reports/hold_${mode}_antenna.rpt
-
+# No detailed route here: in run r08 the router, started in this session with
+# the extraction and three timing corners still loaded, grew to 49 GB at 20%
+# of its first pass and was killed. The wires are made in a fresh session.
 report_worst_slack -max
 report_worst_slack -min
 write_db $results/$output.odb
