@@ -47,7 +47,8 @@ signoff: pnr views
 
 # layout picture for a run record (SNAPSHOT_DB, SNAPSHOT_PNG)
 SNAPSHOT_WIRES ?= 0
+SNAPSHOT_CLOCK ?= 0
 .PHONY: snapshot
 snapshot:
 	SNAPSHOT_DB=$(SNAPSHOT_DB) SNAPSHOT_PNG=$(SNAPSHOT_PNG) SNAPSHOT_WIRES=$(SNAPSHOT_WIRES) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CHE_ROOT)/flow/snapshot.tcl
+	  SNAPSHOT_CLOCK=$(SNAPSHOT_CLOCK) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CHE_ROOT)/flow/snapshot.tcl

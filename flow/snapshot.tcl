@@ -1,6 +1,7 @@
 # Layout picture of a database for the run records, in OpenROAD's offscreen GUI
 read_db $::env(SNAPSHOT_DB)
 set ::wires [expr {$::env(SNAPSHOT_WIRES) ? "true" : "false"}]
+set ::clock_only [expr {[info exists ::env(SNAPSHOT_CLOCK)] && $::env(SNAPSHOT_CLOCK) ? "true" : "false"}]
 
 gui::show {
   gui::fit
@@ -12,6 +13,13 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible $::wires
+
+  # clock structure: only the clock nets' wires over the placed cells
+  if {$::clock_only} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
