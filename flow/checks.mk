@@ -71,3 +71,16 @@ check_slvt:
 
 check_utilization:
 	$(call run_check,$(CHECK_PLACED),utilization)
+
+# hand-off views
+# The hand-off SDC of each mode in a plain OpenSTA session against the report
+# stage.
+CHECK_VIEWS ?= $(CHE_BUILD)/views
+
+.PHONY: check_sdc_views
+checks: check_sdc_views
+
+check_sdc_views:
+	@mkdir -p $(CHECK_WORK)
+	CHE_BUILD=$(CHE_BUILD) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_WORK=$(CHECK_WORK) \
+	  sta -no_init -no_splash -exit $(CHECK_SCRIPTS)/sdc_views.tcl

@@ -88,17 +88,23 @@ pnr_report: $(foreach mode,$(CHE_MODES),$(CHE_REPORTS)/final_$(mode).rpt)
 $(eval $(call pnr_stage,abstract,$(CHE_FINAL)/che_node.odb,abstract,,,$(CHE_VIEWS)/che_node.lef))
 $(foreach corner,$(CHE_CORNERS),$(eval $(call pnr_stage,timing_model_$(corner),$(CHE_FINAL)/che_node.spef,timing_model,$(CHE_SDC) $(CHE_FINAL)/che_node.odb,CHE_CORNER=$(corner),$(CHE_VIEWS)/che_node_$(corner).lib)))
 
+# The mode's constraints are written out resolved, so that the top reads them
+# without the sign-off helper and the scan port lookups.
+$(foreach mode,$(CHE_MODES),$(eval $(call pnr_stage,sdc_view_$(mode),$(CHE_FINAL)/che_node.spef,sdc_view,$(CHE_MODE_SDC) $(CHE_FINAL)/che_node.odb /opt/signoff/sdc.tcl,CHE_MODE=$(mode),$(CHE_VIEWS)/che_node_$(mode).sdc)))
+
 $(CHE_VIEWS)/%: $(CHE_FINAL)/%
 	cp $< $@
 
-$(CHE_VIEWS)/%.sdc: $(CHE_ROOT)/constraints/%.sdc
-	cp $< $@
+CHE_VIEW_FILES := che_node.lef $(foreach corner,$(CHE_CORNERS),che_node_$(corner).lib) \
+                  $(foreach mode,$(CHE_MODES),che_node_$(mode).sdc)
 
-.PHONY: views
-views: $(CHE_VIEWS)/che_node.gds $(CHE_VIEWS)/che_node.lef \
-       $(foreach corner,$(CHE_CORNERS),$(CHE_VIEWS)/che_node_$(corner).lib) \
-       $(CHE_VIEWS)/che_node.v $(CHE_VIEWS)/che_node.spef \
-       $(foreach mode,$(CHE_MODES),$(CHE_VIEWS)/$(mode).sdc)
+.PHONY: views views_commit
+views: $(addprefix $(CHE_VIEWS)/,$(CHE_VIEW_FILES) che_node.gds che_node.v che_node.spef)
+
+# the views kept in the repository, which the sign-off compares with the rebuilt ones
+views_commit: $(addprefix $(CHE_VIEWS)/,$(CHE_VIEW_FILES))
+	@mkdir -p $(CHE_ROOT)/views
+	cp $^ $(CHE_ROOT)/views/
 
 .PHONY: pnr
 pnr: gds pnr_report
