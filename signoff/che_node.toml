@@ -22,6 +22,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# hand-off views, which make views rebuilds from the routed block
+[[rebuilt]]
+committed = "views/che_node.lef"
+built = "build/che_node/views/che_node.lef"
+
+[[rebuilt]]
+committed = "views/che_node_*.lib"
+built = "build/che_node/views/che_node_*.lib"
+
+[[rebuilt]]
+committed = "views/che_node_*.sdc"
+built = "build/che_node/views/che_node_*.sdc"
+
 # own behavioural models, the kit ships an empty stub for the working buffer
 [[macro]]
 name = "fakeram_256x64"
