@@ -976,6 +976,52 @@ acts on its own domain as follows.
      - Pilot accesses proceed normally from the first cycle that STATUS shows
        CORE_READY.
 
+Hand-off views
+==============
+
+The top level takes the block from its routed database. ``make views`` writes
+the views into build/che_node/views, and ``make views_commit`` copies the LEF,
+Liberty and SDC files into views/, where the sign-off compares every rebuild
+with them. GDS, netlist and SPEF are handed over from the build folder and are
+not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - che_node.lef
+     - Abstract of the outline. Signal pins are on M4 at the west and east
+       edges and on M5 at the north and south edges. VDD and VSS are the M9
+       straps. M1 to M8 are obstructed over the whole outline, and M9 is free
+       between the straps.
+   * - che_node_ss.lib, che_node_tt.lib, che_node_ff.lib
+     - Mode func at one corner, with the built clock trees and the extracted
+       wires. Each input has setup and hold against the clock of its
+       registers, each output a clock-to-output table, and core_clk, ctl_clk
+       and rx_clk their least and greatest insertion delay. The tables carry
+       neither OCV derate nor clock uncertainty, which the top applies. An
+       output's capacitance is the block's own wire on that port, which the
+       top adds to its load.
+   * - che_node_func.sdc, che_node_shift.sdc
+     - The constraints of each mode as the routed block resolves them: port
+       budgets against named reference registers and exceptions on named
+       cells, in ps and fF. They need no script beside them.
+
+Some ports have no arc in the Liberty, because nothing is timed through them
+in mode func: scan_clk, scan_mode and scan_en (held by case analysis),
+scan_out (held at 0), axi_awaddr[1:0] and axi_araddr[1:0] (not decoded), and
+axi_bresp[0] and axi_rresp[0] (constant). The reset ports have a setup arc
+(recovery at the flops of its reset synchronizers) and no hold arc. No port path
+passes a macro, so the 10% derate of the macros has nothing to act on in the
+views.
+
+``make check_views`` compares the LEF and each Liberty view with the routed
+block, and ``make check_sdc_views`` reads the netlist, SPEF and SDC of each
+mode in a plain OpenSTA session with the SS libraries and compares its worst
+paths with the report stage.
+
 Known limitations
 =================
 

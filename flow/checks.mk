@@ -73,12 +73,18 @@ check_utilization:
 	$(call run_check,$(CHECK_PLACED),utilization)
 
 # hand-off views
-# The hand-off SDC of each mode in a plain OpenSTA session against the report
-# stage.
+# The abstract LEF and the Liberty views against the routed block at each
+# corner, and the hand-off SDC of each mode in a plain OpenSTA session
+# against the report stage.
 CHECK_VIEWS ?= $(CHE_BUILD)/views
+CHECK_VIEW_SPEF ?= $(CHE_BUILD)/final/che_node.spef
 
-.PHONY: check_sdc_views
-checks: check_sdc_views
+.PHONY: check_views check_sdc_views
+checks: check_views check_sdc_views
+
+check_views:
+	python3 $(CHECK_SCRIPTS)/view_check.py --views $(CHECK_VIEWS) --odb $(CHECK_ROUTED) \
+	  --spef $(CHECK_VIEW_SPEF) --sdc-dir $(CHECK_SDC_DIR) --work $(CHECK_WORK)/views
 
 check_sdc_views:
 	@mkdir -p $(CHECK_WORK)

@@ -50,6 +50,28 @@ in the build folder and are not kept. This page lists what was run.
      - each variant reports its error (credit count off by one, relay from
        mixed contributions, deadlock, mask of another occasion); the script
        fails if any variant passes
+   * - hand-off SDC in a plain OpenSTA session (flow/checks/sdc_views.tcl,
+       make check_sdc_views)
+     - the earlier hand-off SDC, plain copies of constraints/func.sdc and
+       shift.sdc, with the routed r08 netlist and SPEF; and the written func
+       SDC of r08 with one lockup latch renamed (scan_lockup_0_99)
+     - the copies read without a warning but time ideal clocks, so all ten
+       path groups of both modes differ (func core_clk setup +17.23 ps at
+       u_power_sums.tap_sum[46] against -11.45 ps at _196647_/ENA), exit 1.
+       The renamed latch gives ``Warning 349: ... instance 'scan_lockup_0_99'
+       not found`` and rx_clk setup -196.17 ps against +873.88 ps, exit 1
+   * - views against the routed block (flow/checks/view_check.py with
+       view_block.tcl, make check_views)
+     - views of r08 made by make views from two other databases: the LEF
+       from a copy of the final database with w_stat_valid moved 10.8 um
+       south, and the Liberty of each corner from the global-routed database
+       (5_1_grt.odb) with wires estimated from placement
+     - pin w_stat_valid mismatched (LEF at y = 108.048 um, block at
+       118.848 um), and at SS the largest differences are 143.3 ps (setup, scan_in[13]),
+       141.3 ps (hold) and 130.8 ps (clock-to-output, w_link_up); 5,273
+       differences over the three corners, ``CHECK FAIL``, exit 1. The r08
+       abstract written before the obstruction fix fails on its obstruction
+       layers (LVTN LVTP M1 to M9 SLVTN SLVTP against M1 to M8)
 
 The scan shift simulation, the hold report and the skew, insertion, Gray skew,
 SLVT and utilization scripts (flow/checks/) were brought up and shown to fail
