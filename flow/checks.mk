@@ -71,3 +71,22 @@ check_slvt:
 
 check_utilization:
 	$(call run_check,$(CHECK_PLACED),utilization)
+
+# hand-off views
+# The abstract LEF and the Liberty views against the routed block at each
+# corner, and the hand-off SDC of each mode in a plain OpenSTA session
+# against the report stage.
+CHECK_VIEWS ?= $(CHE_BUILD)/views
+CHECK_VIEW_SPEF ?= $(CHE_BUILD)/final/che_node.spef
+
+.PHONY: check_views check_sdc_views
+checks: check_views check_sdc_views
+
+check_views:
+	python3 $(CHECK_SCRIPTS)/view_check.py --views $(CHECK_VIEWS) --odb $(CHECK_ROUTED) \
+	  --spef $(CHECK_VIEW_SPEF) --sdc-dir $(CHECK_SDC_DIR) --work $(CHECK_WORK)/views
+
+check_sdc_views:
+	@mkdir -p $(CHECK_WORK)
+	CHE_BUILD=$(CHE_BUILD) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_WORK=$(CHECK_WORK) \
+	  sta -no_init -no_splash -exit $(CHECK_SCRIPTS)/sdc_views.tcl
