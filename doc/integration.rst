@@ -1,0 +1,456 @@
+============================
+che_node integration notes
+============================
+
+che_node is one hard block, placed eight times on the chip in a chain from
+west (head) to east (tail). Each copy takes pilots from the front end on its
+north edge, trades statistics and relay words with its neighbours on its west
+and east edges, and hands estimates to the MIMO detector on its south edge.
+These notes give the owner of the chip top what is needed to place, power,
+clock and time the block. What happens at the ports cycle by cycle is in
+*che_node interfaces*, and the reasons behind the sizes are in *che_node plan*.
+
+The block is not signed off. Every figure below names the run that made it
+(the runs table of the repository gives the commit), and a later run will
+replace it, so the figures are kept in the tables of this page only.
+
+Outline and pins
+================
+
+The outline is a 3:2 rectangle, long west to east, fixed at RTL freeze. The
+core sits 1.08 um inside the die on every side. Signal pins are on M4 on the
+west and east edges and on M5 on the north and south edges, each placed within
+a region that the floorplan derives from the macro positions.
+
+.. list-table:: Outline and pin regions (run r08, from the abstract LEF)
+   :header-rows: 1
+   :widths: 24 12 10 54
+
+   * - Item
+     - Layer
+     - Pins
+     - Position (um, from the die's lower left corner)
+   * - Die
+     -
+     -
+     - 267.732 x 179.280 (core 265.572 x 177.120)
+   * - West, w_* (chain)
+     - M4
+     - 134
+     - y 113.6 to 152.0, above the west bank pair
+   * - East, e_* (chain)
+     - M4
+     - 134
+     - y 113.6 to 172.9, above the east bank pair
+   * - South, s_* (readout)
+     - M5
+     - 141
+     - x 59.1 to 156.5, between the bank pairs
+   * - North, pil_* (pilot)
+     - M5
+     - 70
+     - x 52.1 to 58.8, between the pilot table and u_work0
+   * - North, clocks, resets, scan_mode, scan_out
+     - M5
+     - 24
+     - x 118.7 to 120.9
+   * - North, scan_in, scan_en
+     - M5
+     - 17
+     - x 147.5 to 149.0
+   * - North, axi_* (control)
+     - M5
+     - 107
+     - x 184.3 to 266.6, east of u_work1
+
+Note that the west and east pins of two neighbouring nodes do not line up
+(the east region reaches 20 um higher), so the chain wires between nodes are
+not straight. The abstract obstructs M1 to M9 over the whole outline apart
+from the pins, so nothing of the top is routed over the block.
+
+Power
+=====
+
+The block's supply pins are its M9 straps, 13 for VDD and 13 for VSS, each
+1.6 um wide and running north to south over the whole core height on a 21.6 um
+pitch (VDD from x = 4.36 um, VSS 2.08 um west of each VDD strap). The chip's
+grid lands on these straps. Below M9 the block has its own mesh on M5 and M6
+and M1 and M2 rails.
+
+The static drop limit of 3% of each rail is shared between the chip grid and
+the block, because their drops add. The block takes 1.5%, measured from its
+M9 pins, and the chip grid has the other 1.5% down to those pins.
+
+.. list-table:: Power and static IR drop (run r08, sign-off run, TT, workload)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Note
+   * - Total power
+     - 92.4 mW
+     - of which macros 41.2 mW and clock network 21.5 mW
+   * - VDD drop from the M9 pins
+     - 1.67% (11.7 mV)
+     - over the block's 1.5% share
+   * - VSS drop from the M9 pins
+     - 1.41% (9.9 mV)
+     - within the share
+
+The drop was computed with ideal supplies at the M9 straps. Until the block
+meets its share, the chip grid has only 1.33% of VDD left above it. The power
+comes from the testbench's sustained workload without cell delays, so glitch
+power is left out, and the macro figures rest on the kit's SRAM models and
+are estimates.
+
+Clocks
+======
+
+The block has four clock ports. Each functional clock drives its own tree
+through a clock mux at the root, and in shift mode every mux selects scan_clk,
+so scan_clk reaches every flop through the three functional trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - core_clk
+     - 909.09 ps
+     - chip PLL
+     - Synchronous to ctl_clk.
+   * - ctl_clk
+     - 1,818.18 ps
+     - chip clock generator, PLL divided by 2
+     - Its rising edges fall on core_clk rising edges. Paths between core_clk
+       and ctl_clk are timed both ways with no exception.
+   * - rx_clk
+     - 2,034.5 ps
+     - front end
+     - Asynchronous to every other clock.
+   * - scan_clk
+     - 5,000 ps
+     - test controller
+     - Used in shift mode only.
+
+Both core_clk and ctl_clk are defined at their ports with their rising edges
+at time 0, so the block is timed as if the two clocks reach its two pins with
+no offset. The top must deliver them that way. The core finds which core_clk
+edge carries a ctl_clk edge from a toggle register in the ctl domain, so
+either phase of the divider is accepted, but an offset between the two pins
+adds straight to the skew of every core-ctl crossing. Inside the block that
+skew is already 88.2 ps at SS (run r08, own clock check) against the
+specification's 80 ps. The hold slack of the crossing paths alone was not
+reported in run r08, so the offset that the top may leave is not known, and
+it should be taken as zero. The AXI port runs on ctl_clk itself, so the
+control processor's AXI manager must be clocked by the same ctl_clk.
+
+For balancing, the top should take the mean arrival of each clock at the
+block's registers as the block's insertion delay. The port budgets below
+count from the same mean, so a top tree that gives a neighbour's registers the
+same arrival as the block's mean leaves every budget as it stands.
+
+.. list-table:: Clock arrival at the registers, in ps (run r08, routed and extracted)
+   :header-rows: 1
+   :widths: 16 10 24 24 24
+
+   * - Clock
+     - Mode
+     - SS mean (earliest to latest)
+     - TT mean (earliest to latest)
+     - FF mean (earliest to latest)
+   * - core_clk
+     - func
+     - 278.7 (272.3 to 333.4)
+     - 220.9 (213.9 to 263.9)
+     - 191.3 (184.6 to 232.1)
+   * - ctl_clk
+     - func
+     - 289.4 (305.0 to 340.8)
+     - 218.6 (227.8 to 257.3)
+     - 179.8 (185.4 to 211.0)
+   * - rx_clk
+     - func
+     - 289.4 (300.8 to 331.8)
+     - 220.5 (227.0 to 255.5)
+     - 183.1 (187.0 to 215.1)
+   * - scan_clk
+     - shift
+     - 299.9 (293.9 to 363.1)
+     - 235.2 (229.1 to 279.2)
+     - 201.5 (196.0 to 243.6)
+
+The means come from the sign-off run and are taken midway between the early
+and late arrival of each register. The earliest and latest arrivals come from
+the block's own clock check, which takes the late arrival of flops and
+latches only (the SRAM clock pins hang about 40 ps earlier on purpose). The
+two come from different scripts, which is why a mean can lie below its
+earliest arrival. The latest scan_clk arrival at SS is over the
+specification's 350 ps insertion limit. At the port registers the arrivals
+stay within 22.0 ps (core_clk), 5.7 ps (ctl_clk), 3.5 ps (rx_clk) and
+35.0 ps (scan_clk) of the mean at SS.
+
+Interfaces and port budgets
+===========================
+
+Every input goes to a flop and every output leaves from a flop, so no
+combinational path crosses the block. Each budget is the time outside the
+block, counted from the mean clock arrival at the block's port registers. The
+maximum input delay is the latest an input may reach its pin, and the maximum
+output delay is the time the outside may take after the output leaves its pin.
+The minimum delays are 0 ps, so an input must not change before the clock edge
+reaches the port registers, and an output changes no earlier than that edge
+plus the hold margin below.
+
+.. list-table:: Budgets, from the specification
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - Interface
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Partner
+   * - West chain, w_*
+     - core_clk
+     - 360
+     - 360
+     - the west neighbour (another che_node)
+   * - East chain, e_*
+     - core_clk
+     - 360
+     - 360
+     - the east neighbour (another che_node)
+   * - South readout, s_*
+     - core_clk
+     - 450
+     - 450
+     - the MIMO detector
+   * - North pilot, pil_*
+     - rx_clk
+     - 815
+     - (no outputs)
+     - the front end
+   * - North control, axi_*
+     - ctl_clk
+     - 820
+     - 820
+     - the control processor's AXI4-Lite manager
+   * - Scan, scan_in and scan_out
+     - scan_clk
+     - 1,000
+     - 1,000
+     - the test controller, shift mode only
+
+The slack inside the block against these budgets tells the top how much room
+the block leaves. Setup is at SS with 5% OCV and hold is the worst of SS, TT
+and FF, in mode func (shift for the scan ports).
+
+.. list-table:: Worst slack at the port registers, in ps (run r08, sign-off run)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Interface
+     - Setup, inputs
+     - Setup, outputs
+     - Hold, inputs (FF)
+     - Hold, outputs (FF)
+   * - West chain
+     - 250.7
+     - 224.2
+     - 27.0
+     - 32.0
+   * - East chain
+     - 196.1
+     - 185.3
+     - 24.5
+     - 45.7
+   * - South readout
+     - 10.3 (s_est_ready)
+     - 264.4
+     - 45.4
+     - 36.1
+   * - North pilot
+     - 873.9
+     -
+     - 10.3
+     -
+   * - North control
+     - 558.8
+     - 757.6
+     - 16.4
+     - 38.2
+   * - Scan
+     - 3,542.7
+     - 3,601.8
+     - 8.8
+     - 47.7
+
+What each partner must meet follows from these two tables.
+
+* **Neighbour nodes.** Both ends of a chain link are che_node, so each meets
+  the other's budget by construction, and what is left is the wire between
+  the pins. An east output leaves its pin at most 909.09 - 25 - 360 - 185.3 =
+  338.8 ps after the edge, and a west input may arrive as late as 360 + 250.7
+  = 610.7 ps, so the wire from an east pin to the next node's west pin may
+  take about 270 ps at SS. The other way it may take 610.7 - 299.9, about
+  256 ps (west outputs leave by 909.09 - 25 - 360 - 224.2 = 299.9 ps, east
+  inputs are needed by 360 + 196.1 = 556.1 ps). These figures count the setup
+  uncertainty in both blocks and are therefore about 25 ps short. For hold,
+  any offset between the core_clk arrivals of two neighbours must stay below
+  the sum of the output margin of one and the input margin of the other (at
+  least 24.5 + 32.0 ps at FF).
+* **MIMO detector.** s_est_ready has only 10.3 ps of setup slack left inside
+  the block, so the detector must drive it to the pin within the 450 ps input
+  budget exactly. The outputs leave their pins by 909.09 - 25 - 450 - 264.4 =
+  169.7 ps after the edge. The detector's own hold requirement must fit within
+  the 36.1 ps output margin.
+* **Front end.** pil_* must reach the pins within 815 ps of the rx_clk edge
+  at the block's port registers and must not change more than 10.3 ps before
+  it. The front end's launching flops and the block therefore need the same
+  rx_clk arrival, or the difference must come out of these figures.
+* **AXI manager.** Its signals must reach the pins within 820 ps of the
+  ctl_clk edge and must not change more than 16.4 ps before it, and it must
+  capture the block's outputs within the 820 ps output budget.
+
+The chain is level-based and needs no start-up order between nodes. A head
+leaves its west inputs unused and a tail its east inputs, by CTRL.ROLE, and
+the top ties those inputs to a constant level.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Use
+   * - func
+     - 0
+     - 0
+     - Normal operation. scan_out is held at 0.
+   * - shift
+     - 1
+     - 1
+     - scan_clk at every clock root, every clock gate open, every scan flop
+       on SI.
+
+The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. Every
+scan_in enters through a port buffer, and every scan_out leaves through an AND
+with scan_mode. The chains hold 20,197 scan flops and 11 lockup latches, 1,262
+to 1,263 flops a chain, stitched by location (run r08). Only the ten flops of
+the reset synchronizers are left out of scan. scan_mode is static within a
+test, and scan_en and the scan data are timed against scan_clk at 200 MHz. The
+tester holds the functional inputs steady during shift. The scan shift
+simulation of the block holds the functional clocks low and the three resets
+high, and that is the state to give them.
+
+Only the two modes above are timed. A capture cycle (scan_mode = 1,
+scan_en = 0) has no constraints of its own and was not timed.
+
+Resets
+======
+
+Each domain has an active-low reset port (core_rst_n, ctl_rst_n, rx_rst_n),
+asserted asynchronously and released through a reset synchronizer in the
+domain. The clocks must run during reset, because every flop outside the
+synchronizers has a synchronous reset. At power-up the order is as follows.
+
+1. Start core_clk, ctl_clk and rx_clk, and hold all three resets low together
+   for at least three edges of the slowest clock. core_rst_n and ctl_rst_n
+   must overlap, because CTRL.ROLE returns to head only when both domains are
+   in reset at once.
+2. Release the resets in any order. The ctl and rx domains leave reset four
+   edges of their own clock after the port rises, and the core domain 20 core
+   edges after it. STATUS.CORE_READY shows the core out of reset, and each
+   node then raises w_link_up and e_link_up.
+3. Write the pilot table over AXI4-Lite once CORE_READY is set (a pilot access
+   gets SLVERR while the core is in reset), and write every word, since the
+   table has no reset.
+4. Set CTRL.ROLE while the chain is idle, write the configuration, and set
+   ENABLE last.
+
+Later, each domain can be reset alone, with the effects given in *che_node
+interfaces*, section "Resets in mid-transfer". The AXI manager must be reset
+with ctl_rst_n, because a transaction under way at a ctl reset is abandoned
+without a response.
+
+Views
+=====
+
+``make views`` builds the hand-off views in the views folder of the build
+from the routed database, and ``make hold_view`` adds the hold report once
+``make check_hold`` has passed on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - che_node.gds
+     - KLayout from the final DEF, with the kit's cell layouts. The fakerams
+       have no layout in the kit and stay empty.
+   * - Abstract
+     - che_node.lef
+     - OpenROAD's abstract writer on the final database
+   * - Liberty
+     - che_node_ss.lib, che_node_tt.lib, che_node_ff.lib
+     - OpenROAD's timing model writer, one session a corner, from the final
+       database and SPEF with the func constraints
+   * - Netlist
+     - che_node.v
+     - the final netlist
+   * - Parasitics
+     - che_node.spef
+     - OpenROAD's extraction with the kit's rules
+   * - Constraints
+     - func.sdc, shift.sdc
+     - the block's constraints for the two modes
+   * - Hold report
+     - che_node_hold.rpt
+     - the hold report by mode, corner and class (``make check_hold``)
+
+.. list-table:: Run of the views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Run
+   * - GDS, abstract, Liberty, netlist, SPEF, constraints
+     - Not yet known. A set was built from run r08's database, but the block
+       is not signed off, so it is not for hand-off.
+   * - Hold report
+     - run r08's routed database: 4.62% of standard-cell area in every mode
+       and corner, under the 8% limit
+
+The constraints built with run r08 are copies of the block's own, which source
+a file of the sign-off installation to find the mean clock arrival at the port
+registers. They therefore do not stand alone at the top, and hand-off
+constraints that do are not yet built.
+
+What was not checked
+====================
+
+* The block is not signed off. Run r08 missed setup by 11.5 ps at SS on one
+  clock-gate enable, left 191 pins over the slew limit at SS, and has the
+  VDD drop over its share.
+* No view was compared against the routed block. The Liberty models were not
+  timed against the block's own analysis, the abstract was not tried in a top
+  placement, and the GDS holds no SRAM layout.
+* The wire budgets between nodes above are derived from the block's slacks,
+  not from an analysis of two placed nodes.
+* The hold slack of the core-ctl crossing paths alone, and with it the offset
+  allowed between the core_clk and ctl_clk pins, was not measured.
+* Capture cycles in test were not constrained or timed.
+* Timing through the SRAMs rests on typical-only models with a 10% derate,
+  and the IR drop on estimated SRAM power, so both are estimates.
