@@ -1083,9 +1083,14 @@ corner. We share it out by class.
      - 584 um2
      -
 
-The shares add up to the limit itself, and the limit is strict, so each class
-has to come in under its share. The hold report gives the repair area by mode,
-corner and class against these figures.
+The shares add up to the limit itself, so a class that stays under its share
+keeps the total under the limit. The hold report on the routed database gives
+the repair area and share by mode, corner and class against these figures. It
+passes only when the total is under 8% in every mode and corner, and fails on
+a hold cell that it cannot classify or a mode or corner that it cannot read. A
+class over its share is marked "over budget" in the report and explained in
+the run record, but does not fail it, since the shares are our own plan and
+the limit is the specification's.
 
 The SRAM share works only because the macro clock pins are early. Every macro
 input has a 50 ps hold window, 55 ps with the 10% derate, plus 8 ps of

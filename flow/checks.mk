@@ -60,6 +60,19 @@ check_floorplan_routed:
 check_hold:
 	$(call run_check,$(CHECK_ROUTED),hold_report)
 
+# The hold report joins the views only from a passing check on the current
+# routed database. The target does not run the check, since the database has
+# rules of its own that would rebuild the block.
+CHECK_HOLD_REPORT := $(CHECK_WORK)/che_node_hold.rpt
+
+.PHONY: hold_view
+hold_view:
+	@test -f $(CHECK_HOLD_REPORT) || { echo "no $(CHECK_HOLD_REPORT), run make check_hold"; exit 1; }
+	@test $(CHECK_HOLD_REPORT) -nt $(CHECK_ROUTED) || { echo "$(CHECK_HOLD_REPORT) is older than $(CHECK_ROUTED), run make check_hold"; exit 1; }
+	@tail -n 1 $(CHECK_HOLD_REPORT) | grep -q '^CHECK PASS' || { echo "$(CHECK_HOLD_REPORT) did not pass, not copied"; exit 1; }
+	@mkdir -p $(CHE_BUILD)/views
+	cp $(CHECK_HOLD_REPORT) $(CHE_BUILD)/views/che_node_hold.rpt
+
 check_skew:
 	$(call run_check,$(CHECK_ROUTED),clock_skew)
 
