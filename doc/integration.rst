@@ -11,8 +11,9 @@ clock and time the block. What happens at the ports cycle by cycle is in
 *che_node interfaces*, and the reasons behind the sizes are in *che_node plan*.
 
 The block is not signed off. Every figure below names the run that made it
-(the runs table of the repository gives the commit), and a later run will
-replace it, so the figures are kept in the tables of this page only.
+(the runs table of the repository gives the commit). A later run will
+replace them, so they are kept in a few tables, and the text derives from
+those.
 
 Outline and pins
 ================
@@ -74,8 +75,8 @@ Power
 The block's supply pins are its M9 straps, 13 for VDD and 13 for VSS, each
 1.6 um wide and running north to south over the whole core height on a 21.6 um
 pitch (VDD from x = 4.36 um, VSS 2.08 um west of each VDD strap). The chip's
-grid lands on these straps. Below M9 the block has its own mesh on M5 and M6
-and M1 and M2 rails.
+grid lands on these straps. Below M9 the block has its own straps on M8 to M5
+(M8 on the same 21.6 um pitch as M9) and M1 and M2 rails under the cell rows.
 
 The static drop limit of 3% of each rail is shared between the chip grid and
 the block, because their drops add. The block takes 1.5%, measured from its
@@ -292,18 +293,19 @@ and FF, in mode func (shift for the scan ports).
 
 What each partner must meet follows from these two tables.
 
-* **Neighbour nodes.** Both ends of a chain link are che_node, so each meets
-  the other's budget by construction, and what is left is the wire between
-  the pins. An east output leaves its pin at most 909.09 - 25 - 360 - 185.3 =
+* **Neighbour nodes.** Both ends of a chain link are che_node, so what the
+  top controls is the wire between the pins and the clock offset between the
+  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 185.3 =
   338.8 ps after the edge, and a west input may arrive as late as 360 + 250.7
   = 610.7 ps, so the wire from an east pin to the next node's west pin may
-  take about 270 ps at SS. The other way it may take 610.7 - 299.9, about
-  256 ps (west outputs leave by 909.09 - 25 - 360 - 224.2 = 299.9 ps, east
-  inputs are needed by 360 + 196.1 = 556.1 ps). These figures count the setup
-  uncertainty in both blocks and are therefore about 25 ps short. For hold,
-  any offset between the core_clk arrivals of two neighbours must stay below
-  the sum of the output margin of one and the input margin of the other (at
-  least 24.5 + 32.0 ps at FF).
+  take about 270 ps at SS. West outputs leave by 909.09 - 25 - 360 - 224.2 =
+  299.9 ps and east inputs are needed by 360 + 196.1 = 556.1 ps, so the wire
+  back from a west pin to the east pin of the node before may take about
+  256 ps (all from run r08). These figures count the setup uncertainty in
+  both blocks and are therefore about 25 ps short. For hold, any offset
+  between the core_clk arrivals of two neighbours must stay below the sum of
+  the output margin of one and the input margin of the other (at least
+  24.5 + 32.0 ps at FF in run r08).
 * **MIMO detector.** s_est_ready has only 10.3 ps of setup slack left inside
   the block, so the detector must drive it to the pin within the 450 ps input
   budget exactly. The outputs leave their pins by 909.09 - 25 - 450 - 264.4 =
