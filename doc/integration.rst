@@ -454,5 +454,10 @@ What was not checked
 * The hold slack of the core-ctl crossing paths alone, and with it the offset
   allowed between the core_clk and ctl_clk pins, was not measured.
 * Capture cycles in test were not constrained or timed.
+* With scan_en held at 1 on its port, as the shift constraints have it,
+  OpenSTA disables the rising clock arc of the kit's clock gates, and no flop
+  behind a gate is timed in shift. The hold report works around this for its
+  own classes. Whether the shift timing of the sign-off run covers those
+  flops was not checked.
 * Timing through the SRAMs rests on typical-only models with a 10% derate,
   and the IR drop on estimated SRAM power, so both are estimates.

@@ -37,6 +37,20 @@ in the build folder and are not kept. This page lists what was run.
        (position 631 takes its SI from the flop ahead of the one it skips)
      - ``SCAN FAIL 700 of 22283 bits wrong``, every mismatch on chain 5, exit
        1; the unbroken netlist passes with 22,283 bits
+   * - hold report (flow/checks/hold_report.tcl, make check_hold, make
+       hold_view)
+     - run r08's routed database, read by a copy of the script with the limit
+       at 4% instead of 8%. Its six scenes were read back from the session
+       logs of the passing run on the same database rather than timed again
+       (each takes 13 to 18 minutes). The same logs with the shift TT
+       session's status set to a crash were read once more
+     - every mode and corner ``OVER THE LIMIT`` at 4.62%, ``CHECK FAIL func
+       SS hold repair 4.62% of standard-cell area, limit 4.0%; ...`` (all six
+       scenes), exit 1, and ``make hold_view`` refused the report (``did not
+       pass, not copied``). The crashed scene gave ``CHECK FAIL shift TT
+       session failed`` with no report written. The unchanged script passes
+       on the same database (4.62% in every mode and corner, the scan class
+       marked over budget)
    * - floorplan and scan check (flow/check_floorplan.py)
      - the placed che_node with u_bank0 turned R180, and a settings copy with
        MAX_ROUTING_LAYER = M8
@@ -51,11 +65,15 @@ in the build folder and are not kept. This page lists what was run.
        mixed contributions, deadlock, mask of another occasion); the script
        fails if any variant passes
 
-The scan shift simulation, the hold report and the skew, insertion, Gray skew,
-SLVT and utilization scripts (flow/checks/) were brought up and shown to fail
-on bad inputs on a small development design before che_node was placed (a
-moved SI connection, hold repair at an 80 ps margin, delay cells on one
-pointer bit, half the LVT cells swapped to SLVT). Those demonstrations are not
-che_node results. The scripts ran on the routed che_node database from run r06
-on; the scan shift simulation and the four-state check on a netlist were
-shown to fail on che_node itself in run r08, as listed above.
+The scan shift simulation, the first hold report (which failed on a class
+over its share) and the skew, insertion, Gray skew, SLVT and utilization
+scripts (flow/checks/) were brought up and shown to fail on bad inputs on a
+small development design before che_node was placed (a moved SI connection,
+hold repair at an 80 ps margin, delay cells on one pointer bit, half the LVT
+cells swapped to SLVT). Those demonstrations are not che_node results. The
+scripts ran on the routed che_node database from run r06 on; the scan shift
+simulation, the four-state check on a netlist and the hold report that passes
+on the 8% limit were shown to fail on che_node itself, on run r08's database,
+as listed above. The verdict of the hold report was also tried on made-up
+scene rows, where a missing scene and a hold cell on no timed path in any
+mode each failed the check.

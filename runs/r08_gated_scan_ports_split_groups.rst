@@ -179,6 +179,40 @@ named scan_lockup_* apart, and passes on the routed database with 20,197
 scan flops, all stitched, 11 lockup latches and 160 of 160 clock gates open
 on scan_en. ``make checks`` runs it as check_floorplan_routed.
 
+Hold report on the specification's limit
+----------------------------------------
+
+The hold report now passes or fails on the specification's limit alone
+(under 8% of standard-cell area in every mode and corner) and marks a class
+over its share of the plan as over budget. It was run again on this run's
+routed database, one scene at a time, on commit 1ad8357:
+
+.. code-block:: text
+
+   mode   corner class      cells   area_um2  share_% budget_%  note
+   func   SS     scan        6802     694.21     3.72     3.00  over budget
+   func   SS     total       8451     862.51     4.62     8.00  under the limit
+   shift  TT     scan        6864     700.54     3.75     3.00  over budget
+   shift  FF     core_ctl     193      19.70     0.11     1.50
+   shift  FF     sram         383      39.09     0.21     2.00
+   shift  FF     other       1100     112.27     0.60     1.50
+   CHECK PASS hold repair under the limit in every mode and corner
+
+The scan class is over its 3% share in every mode and corner (3.70 to
+3.75%), and the other three classes are well under theirs, so the total
+stays at 4.62%. The scan class is the repair of shift: 7,912 buffers went in
+before routing on SI paths between neighbouring flops, and why those paths
+need that much delay was not read from the paths.
+
+The first report left 7,155 hold cells in shift on no timed path. Held at 1
+on the port, scan_en reaches the clock gates' SE pins, and OpenSTA then
+disables the rising CLK to GCLK arc of the kit's gate as constant, so no flop
+behind a gate has a timed capture edge in shift. The report now holds SE at 1
+on the scan flops only, and every hold cell is on a timed path in shift (8 in
+func are timed in shift only). The same constant is in constraints/shift.sdc,
+which the timing reports of the flow read. Whether the shift hold reported
+there covers the flops behind clock gates was not checked.
+
 Repair after routing (make hold), tried
 ---------------------------------------
 
