@@ -56,8 +56,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
 
+# Run r09 lost 9.3 ps of hold from global route wires (+7.85 ps at a 10 ps
+# margin) to extraction (-1.41 ps, 64 endpoints), and the ECO after routing
+# repairs anything under 6 ps with a new detailed route. A 20 ps margin here
+# leaves the routed block above that, so the ECO has nothing to do.
 estimate_parasitics -global_routing
-set hold_margin 10
+set hold_margin 20
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
