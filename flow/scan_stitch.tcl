@@ -15,6 +15,8 @@ if {$standalone} {
   set report_dir $::env(REPORTS_DIR)
 }
 
+source [file join [file dirname [file normalize [info script]]] scan_common.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -22,81 +24,6 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 if {[llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]] > 0} {
   error "scan_stitch: the design already holds lockup latches"
-}
-
-# Follow a net back through buffers and inverters to the cell that drives it.
-proc driver_through_buffers {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [list $net NULL]
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-      return [list $net $driver]
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return [list NULL NULL]
-}
-
-# The tree a clock pin hangs on, named by the clock mux at its root. Clock gates
-# are passed through, so gated branches belong to their root.
-proc clock_tree_of {iterm} {
-  global tree_of_net
-  set net [$iterm getNet]
-  set visited {}
-  while {1} {
-    if {$net eq "NULL"} {
-      return "none"
-    }
-    if {[info exists tree_of_net($net)]} {
-      set tree $tree_of_net($net)
-      break
-    }
-    lappend visited $net
-    lassign [driver_through_buffers $net] net driver
-    if {$driver eq "NULL"} {
-      set tree "port"
-      break
-    }
-    set inst [$driver getInst]
-    if {[regexp {(core|ctl|rx)_clk_mux} [$inst getName] -> root]} {
-      set tree $root
-      break
-    }
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      set tree "unknown:[$inst getName]"
-      break
-    }
-    set net [[$inst findITerm CLK] getNet]
-  }
-  foreach seen $visited {
-    set tree_of_net($seen) $tree
-  }
-  return $tree
-}
-
-# The net that a port feeds, past the port buffer if there is one.
-proc port_input_net {bterm} {
-  global block
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$bterm getName]]
-    $bterm connect $net
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  return $net
 }
 
 # A scan input port feeds the chain through a port buffer. Port buffering
@@ -125,34 +52,7 @@ proc scan_in_net {bterm chain} {
   return $buffered
 }
 
-# A cell placed at x y (dbu) until legalized, with each {pin net} connected.
-proc new_cell {master name x y connections} {
-  global block
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach connection $connections {
-    lassign $connection pin net
-    [$inst findITerm $pin] connect $net
-  }
-  return $inst
-}
-
-proc bterm_center {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# clock roots
-set roots {}
-foreach inst [$block getInsts] {
-  if {[regexp {(core|ctl|rx)_clk_mux} [$inst getName] -> root] && [string match AO22* [[$inst getMaster] getName]]} {
-    lappend roots $root
-  }
-}
-if {[lsort $roots] ne {core ctl rx}} {
-  error "scan_stitch: expected the core, ctl and rx clock muxes, found '$roots'"
-}
+set roots [clock_roots]
 
 # flops by kind
 set scan_flops {}
@@ -177,72 +77,8 @@ if {[llength $problems] > 0} {
   error "scan_stitch:\n  [join $problems "\n  "]"
 }
 
-# tree of each flop
-foreach inst $scan_flops {
-  set tree [clock_tree_of [$inst findITerm CLK]]
-  if {$tree ni $roots} {
-    error "scan_stitch: [$inst getName] is clocked from $tree, not from a clock mux"
-  }
-  set tree_of_inst($inst) $tree
-}
-
-# Keep each synchronizer's first stage right ahead of its second, so that its
-# output reaches only that flop and never a lockup latch or scan_out. The
-# second stage is found through the reset gating in front of its D pin.
-proc second_stage {inst} {
-  set nets [list [[$inst findITerm QN] getNet]]
-  set found {}
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set cell [$load getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match SDFH* $master]} {
-          if {[[$load getMTerm] getName] eq "D"} {
-            lappend found $cell
-          }
-        } elseif {![regexp {^(DFF|DHL|DLL|ICG)} $master]} {
-          foreach output [$cell getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [lsort -unique $found]
-}
-
-set units {}
-array unset paired
-foreach inst $scan_flops {
-  if {[string first sync_q1 [$inst getName]] < 0} {
-    continue
-  }
-  set partner [second_stage $inst]
-  if {[llength $partner] != 1} {
-    error "scan_stitch: [$inst getName] feeds [llength $partner] flops, not one second stage"
-  }
-  if {$tree_of_inst($partner) ne $tree_of_inst($inst)} {
-    error "scan_stitch: the stages of [$inst getName] sit on different trees"
-  }
-  set paired($partner) $inst
-  set paired($inst) $partner
-  lassign [$inst getLocation] x y
-  lappend units [list $x $y $tree_of_inst($inst) [list $inst $partner]]
-}
-foreach inst $scan_flops {
-  if {![info exists paired($inst)]} {
-    lassign [$inst getLocation] x y
-    lappend units [list $x $y $tree_of_inst($inst) [list $inst]]
-  }
-}
+find_flop_trees $scan_flops $roots
+set units [scan_units $scan_flops]
 set flop_total [llength $scan_flops]
 
 # Chains take equal counts of flops from vertical strips, west to east, and
@@ -337,10 +173,6 @@ if {$si_tie_net ne "NULL"} {
 # Scan enable on every scan flop and clock gate. A pin that already reaches
 # the port through repair buffers keeps them.
 set scan_en_net [port_input_net [$block findBTerm scan_en]]
-proc on_scan_en {iterm} {
-  lassign [driver_through_buffers [$iterm getNet]] root_net driver
-  return [expr {$root_net ne "NULL" && $driver eq "NULL" && "scan_en" in [lmap bterm [$root_net getBTerms] {$bterm getName}]}]
-}
 set gates_moved 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && ![on_scan_en [$inst findITerm SE]]} {
@@ -362,50 +194,8 @@ set table {}
 foreach chain [lsort -integer [array names chain_order]] {
   set order $chain_order($chain)
   set in_bterm [$block findBTerm "scan_in\[$chain\]"]
-  set previous_net [scan_in_net $in_bterm $chain]
-  set previous_inst NULL
-  set lockups 0
-  lassign [bterm_center $in_bterm] px py
-  lassign [[lindex $order 0] getLocation] x y
-  set wire [expr {abs($x - $px) + abs($y - $py)}]
-  set position 0
-  foreach inst $order {
-    lassign [$inst getLocation] x y
-    if {$previous_inst ne "NULL"} {
-      lassign [$previous_inst getLocation] px py
-      set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
-      if {$tree_of_inst($inst) ne $tree_of_inst($previous_inst)} {
-        # Lockup latch on the launching flop's clock, open while it is low,
-        # so the next tree captures the old value whichever tree is late.
-        set name "scan_lockup_${chain}_$lockups"
-        set latch [odb::dbInst_create $block $lockup_master $name]
-        $latch setLocation $px $py
-        $latch setPlacementStatus PLACED
-        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-        [$latch findITerm D] connect $previous_net
-        set previous_net [odb::dbNet_create $block "${name}_q"]
-        [$latch findITerm Q] connect $previous_net
-        puts $chain_file "$chain\t-\t$name\t$tree_of_inst($previous_inst)"
-        incr lockups
-      }
-    }
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous_net
-    set se [$inst findITerm SE]
-    if {![on_scan_en $se]} {
-      $se disconnect
-      $se connect $scan_en_net
-    }
-    set qn [$inst findITerm QN]
-    if {[$qn getNet] eq "NULL"} {
-      $qn connect [odb::dbNet_create $block "[$inst getName]_qn"]
-    }
-    set previous_net [$qn getNet]
-    set previous_inst $inst
-    puts $chain_file "$chain\t$position\t[$inst getName]\t$tree_of_inst($inst)"
-    incr position
-  }
+  lassign [thread_chain $chain $order [scan_in_net $in_bterm $chain] $scan_en_net $chain_file] previous_net lockups
+  set previous_inst [lindex $order end]
 
   # In func the RTL holds scan_out at 0, and the last flop of a chain may
   # have no reset, so the chain reaches its port through an AND with
@@ -461,16 +251,8 @@ foreach chain [lsort -integer [array names chain_order]] {
       odb::dbNet_destroy $net
     }
   }
-  lassign [bterm_center $out_bterm] ox oy
-  lassign [$previous_inst getLocation] px py
-  set wire [expr {$wire + abs($ox - $px) + abs($oy - $py)}]
-
-  set first [lindex $order 0]
-  set last [lindex $order end]
-  if {[string first sync_q1 [$last getName]] >= 0} {
-    error "scan_stitch: chain $chain ends on a synchronizer first stage"
-  }
-  lappend table [list $chain [llength $order] $lockups [expr {$wire / $dbu}] [$first getName] [$last getName]]
+  set wire [chain_wire $chain $order]
+  lappend table [list $chain [llength $order] $lockups [expr {$wire / $dbu}] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $chain_file
 
