@@ -141,6 +141,57 @@ proc clock_roots {} {
   return $roots
 }
 
+# The driver of a clock group above a clock pin: a clock gate or a group
+# buffer of the tree script.
+proc clock_group_of {iterm} {
+  global group_of_net
+  set net [$iterm getNet]
+  set visited {}
+  set group none
+  while {$net ne "NULL"} {
+    if {[info exists group_of_net($net)]} {
+      set group $group_of_net($net)
+      break
+    }
+    lappend visited $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [regexp {_clk_group_[0-9]+$} [$inst getName]]} {
+      set group [$inst getName]
+      break
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  foreach seen $visited {
+    set group_of_net($seen) $group
+  }
+  return $group
+}
+
+# How far the clock paths of two registers run together: to one leaf net,
+# one group driver, one tree, or only to the scan clock port (trees).
+proc pair_class {launch capture} {
+  set launch_clock [$launch findITerm CLK]
+  set capture_clock [$capture findITerm CLK]
+  if {[clock_tree_of $launch_clock] ne [clock_tree_of $capture_clock]} {
+    return trees
+  }
+  if {[$launch_clock getNet] eq [$capture_clock getNet]} {
+    return leaf
+  }
+  if {[clock_group_of $launch_clock] eq [clock_group_of $capture_clock]} {
+    return group
+  }
+  return tree
+}
+
 # Tree of every scan flop into tree_of_inst.
 proc find_flop_trees {scan_flops roots} {
   global tree_of_inst

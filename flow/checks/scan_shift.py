@@ -82,7 +82,7 @@ def break_chain(netlist, chain, flops, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="gate-level che_node netlist")
-    parser.add_argument("chains", help="scan_chains.tsv written by flow/scan_stitch.tcl")
+    parser.add_argument("chains", help="scan_chains.tsv written by flow/scan_stitch.tcl and rewritten by flow/scan_order.tcl")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan_shift"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--break", dest="broken_chain", type=int, metavar="CHAIN",
