@@ -661,6 +661,9 @@ Modes
 There are 16 scan chains, stitched by location, with a lockup latch wherever a
 chain passes from one clock tree to another and no chain ending on the first
 flop of a synchronizer. Only the reset synchronizer flops are left out of scan.
+Once the clock trees are built, each chain keeps its flops but is re-ordered,
+so that neighbours hang on one leaf net of the tree wherever they can and on
+one group driver otherwise (see `Hold budget`_).
 Each scan_in reaches its chain through a port buffer, and each chain reaches
 its scan_out through an AND with scan_mode, so that scan_out is 0 in func as
 the RTL has it rather than the value of a flop that may have no reset.
@@ -1084,7 +1087,17 @@ corner. We share it out by class.
      -
 
 The shares add up to the limit itself, and the limit is strict, so each class
-has to come in under its share. The hold report gives the repair area by mode,
+has to come in under its share.
+
+The scan share depends on the chain order. In shift, data moves from flop to
+flop within one clock-to-output (about 40 ps at FF), so any clock skew between
+neighbours comes straight off the hold slack, and so does the 5% OCV derate on
+the part of their clock paths that is not shared. Two neighbours on one leaf
+net share the whole path, and those in different groups share only the top
+tree, whose derate alone takes about 13 ps. The chains are therefore ordered
+by leaf after the tree is built. Ordering them by clock arrival alone, latest
+first, does not help, because neighbours then sit in different groups with
+nothing but the top tree in common. The hold report gives the repair area by mode,
 corner and class against these figures.
 
 The SRAM share works only because the macro clock pins are early. Every macro

@@ -5,7 +5,7 @@ source $root/flow/corners.tcl
 # Shift goes first and only mends hold on the scan paths. Functional setup
 # and hold then have the last word on the shared paths.
 set mode $::env(CHE_MODE)
-set stages {shift {4_1_cts 4_2_repair_shift} func {4_2_repair_shift 4_3_repair}}
+set stages {shift {4_1b_scan_order 4_2_repair_shift} func {4_2_repair_shift 4_3_repair}}
 lassign [dict get $stages $mode] input output
 
 read_db $results/$input.odb
