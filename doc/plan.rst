@@ -1090,7 +1090,7 @@ The shares add up to the limit itself, and the limit is strict, so each class
 has to come in under its share.
 
 The scan share depends on the chain order. In shift, data moves from flop to
-flop within one clock-to-output (about 40 ps at FF), so any clock skew between
+flop within one clock-to-output (about 28 ps at FF), so any clock skew between
 neighbours comes straight off the hold slack, and so does the 5% OCV derate on
 the part of their clock paths that is not shared. Two neighbours on one leaf
 net share the whole path, and those in different groups share only the top
