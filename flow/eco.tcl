@@ -35,6 +35,7 @@ set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
+set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is

@@ -2,6 +2,11 @@
 source $::env(CHE_ROOT)/flow/setup.tcl
 read_db $results/2_4_pdn.odb
 read_sdc $root/constraints/func.sdc
+
+# Fanout is capped for repair only. In run r09 a placement buffer drove one
+# select net to 107 pins, which reached 0.37 ns of slew once routed (62 of the
+# 70 pins over the limit at SS).
+set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 source $platform_dir/setRC.tcl
 
@@ -16,21 +21,21 @@ buffer_ports
 set_case_analysis 0 $mode_ports
 
 # scan_clk is no clock in func.sdc, so buffer_ports gave it a BUFx2 of LVT
-# ahead of the three root muxes, which made its insertion in run r08 363 ps
-# against 350. The port sits next to the muxes and drives them directly, as
-# the functional clock ports do.
+# ahead of the three root muxes, 12 ps at FF and more at SS, and its insertion
+# in run r08 was 363 ps against 350. Sign-off wants a buffer at every port,
+# so the port keeps it but as a strong SLVT buffer.
 set scan_clock_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
 set port_buffers {}
 foreach iterm [$scan_clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend port_buffers [get_cells [$inst getName]]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers $inst
   }
 }
 if {[llength $port_buffers] != 1} {
   error "expected one port buffer on scan_clk, found [llength $port_buffers]"
 }
-remove_buffers {*}$port_buffers
+[lindex $port_buffers 0] swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 
 # pins in their regions, ordered by a first placement without them
 global_placement -skip_io -density $::env(PLACE_DENSITY)

@@ -6,6 +6,7 @@ define_corner_scenes {ss tt ff}
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
+set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # layers

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # The tree is built, so port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
+set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is
