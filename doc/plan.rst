@@ -783,7 +783,11 @@ so those trees are built to one insertion delay. We budget the core tree at
 scan_clk then stays within 290 + 40 = 330 ps plus the mux, under the 350 ps
 limit. The 80 ps skew limit of scan_clk is split into 40 ps between trees and
 40 ps within each tree, and the same split keeps the skew between core_clk and
-ctl_clk sinks at crossing flops within 80 ps.
+ctl_clk sinks at crossing flops within 80 ps. A clock gate whose enable comes
+from the other clock is no crossing flop. Its latch samples the enable at the
+gate's own clock pin, which sits a branch above its registers, so the skew
+script reports those pairs apart (115 ps at SS in run r09) and sign-off times
+their setup and hold.
 
 Each tree is built in two parts. The tree builder on its own puts the clock
 gates on a separate macro tree whose leaf nets spread over most of a quadrant,

@@ -86,6 +86,13 @@ in the build folder and are not kept. This page lists what was run.
        differences over the three corners, ``CHECK FAIL``, exit 1. The r08
        abstract written before the obstruction fix fails on its obstruction
        layers (LVTN LVTP M1 to M9 SLVTN SLVTP against M1 to M8)
+   * - skew and insertion (flow/checks/clock_skew.tcl), with clock-gate
+       enables on a row of their own
+     - the routed database of run r08, whose scan_clk port buffer and trees
+       gave 363.1 ps of insertion
+     - ``shift SS scan_clk ... 363.1 insertion over 350.0``, flop crossings
+       54.6 ps, gate enables 88.2 ps (reported, not judged), ``CHECK FAIL``,
+       exit 1
 
 The scan shift simulation, the first hold report (which failed on a class
 over its share) and the skew, insertion, Gray skew, SLVT and utilization
