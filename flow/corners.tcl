@@ -27,3 +27,17 @@ proc define_corner_scenes {corners} {
     define_scene $corner -mode default -liberty [corner_libraries $corner]
   }
 }
+
+# The routed block with its SPEF in every corner and one mode's constraints.
+# The SPEF is read into each corner. Read once, it annotated only the first,
+# and the fast corner's hold was timed without wires.
+proc read_routed_block {mode corners} {
+  global root
+  read_db $::env(CHE_BUILD)/final/che_node.odb
+  define_corner_scenes $corners
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CHE_BUILD)/final/che_node.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/$mode.sdc
+}

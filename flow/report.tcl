@@ -3,18 +3,7 @@ source $::env(CHE_ROOT)/flow/setup.tcl
 source $root/flow/corners.tcl
 set mode $::env(CHE_MODE)
 set corners {ss tt ff}
-set final $::env(CHE_BUILD)/final
-
-read_db $final/che_node.odb
-define_corner_scenes $corners
-
-# The SPEF is read into each corner. Read once, it annotated only the first,
-# and the fast corner's hold was timed without wires.
-foreach corner $corners {
-  read_spef -corner $corner $final/che_node.spef
-}
-set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
+read_routed_block $mode $corners
 
 sta::redirect_file_begin $reports/final_$mode.rpt
 sta::report_line "mode $mode, extracted parasitics, SS TT FF"

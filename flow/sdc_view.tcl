@@ -3,17 +3,10 @@ source $::env(CHE_ROOT)/flow/setup.tcl
 source $root/flow/corners.tcl
 set mode $::env(CHE_MODE)
 set corners {ss tt ff}
-set final $::env(CHE_BUILD)/final
 
 # Loaded as the report stage loads the block, so that the port budgets take
 # the same reference registers as the sign-off timing.
-read_db $final/che_node.odb
-define_corner_scenes $corners
-foreach corner $corners {
-  read_spef -corner $corner $final/che_node.spef
-}
-set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
+read_routed_block $mode $corners
 
 set sdc $::env(CHE_BUILD)/views/che_node_$mode.sdc
 write_sdc -no_timestamp $sdc
