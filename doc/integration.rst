@@ -82,7 +82,7 @@ The static drop limit of 3% of each rail is shared between the chip grid and
 the block, because their drops add. The block takes 1.5%, measured from its
 M9 pins, and the chip grid has the other 1.5% down to those pins.
 
-.. list-table:: Power and static IR drop (run r08, sign-off run, TT, workload)
+.. list-table:: Power and static IR drop (run r09, sign-off run, TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -90,20 +90,19 @@ M9 pins, and the chip grid has the other 1.5% down to those pins.
      - Value
      - Note
    * - Total power
-     - 92.4 mW
-     - of which macros 41.2 mW and clock network 21.5 mW
+     - 92.5 mW
+     - of which macros 41.2 mW and clock network 21.4 mW
    * - VDD drop from the M9 pins
-     - 1.67% (11.7 mV)
-     - over the block's 1.5% share
+     - 0.69% (4.86 mV)
+     - within the block's 1.5% share
    * - VSS drop from the M9 pins
-     - 1.41% (9.9 mV)
+     - 0.69% (4.84 mV)
      - within the share
 
-The drop was computed with ideal supplies at the M9 straps. Until the block
-meets its share, the chip grid has only 1.33% of VDD left above it. The power
-comes from the testbench's sustained workload without cell delays, so glitch
-power is left out, and the macro figures rest on the kit's SRAM models and
-are estimates.
+The drop was computed with ideal supplies at the M9 straps. The power comes
+from the testbench's sustained workload without cell delays, so glitch power
+is left out, and the macro figures rest on the kit's SRAM models and are
+estimates.
 
 Clocks
 ======
@@ -144,9 +143,9 @@ no offset. The top must deliver them that way. The core finds which core_clk
 edge carries a ctl_clk edge from a toggle register in the ctl domain, so
 either phase of the divider is accepted, but an offset between the two pins
 adds straight to the skew of every core-ctl crossing. Inside the block that
-skew is already 88.2 ps at SS (run r08, own clock check) against the
-specification's 80 ps. The hold slack of the crossing paths alone was not
-reported in run r08, so the offset that the top may leave is not known, and
+skew is 51.2 ps at SS between crossing flops (run r09, own clock check)
+against the specification's 80 ps. The hold slack of the crossing paths alone
+was not reported, so the offset that the top may leave is not known, and
 it should be taken as zero. The AXI port runs on ctl_clk itself, so the
 control processor's AXI manager must be clocked by the same ctl_clk.
 
@@ -155,7 +154,7 @@ block's registers as the block's insertion delay. The port budgets below
 count from the same mean, so a top tree that gives a neighbour's registers the
 same arrival as the block's mean leaves every budget as it stands.
 
-.. list-table:: Clock arrival at the registers, in ps (run r08, routed and extracted)
+.. list-table:: Clock arrival at the registers, in ps (run r09, routed and extracted)
    :header-rows: 1
    :widths: 16 10 24 24 24
 
@@ -166,34 +165,32 @@ same arrival as the block's mean leaves every budget as it stands.
      - FF mean (earliest to latest)
    * - core_clk
      - func
-     - 278.7 (272.3 to 333.4)
-     - 220.9 (213.9 to 263.9)
-     - 191.3 (184.6 to 232.1)
+     - 281.3 (278.1 to 331.5)
+     - 224.0 (220.2 to 268.6)
+     - 194.4 (190.9 to 236.4)
    * - ctl_clk
      - func
-     - 289.4 (305.0 to 340.8)
-     - 218.6 (227.8 to 257.3)
-     - 179.8 (185.4 to 211.0)
+     - 300.1 (309.7 to 330.3)
+     - 229.7 (231.7 to 254.0)
+     - 191.0 (187.9 to 213.1)
    * - rx_clk
      - func
-     - 289.4 (300.8 to 331.8)
-     - 220.5 (227.0 to 255.5)
-     - 183.1 (187.0 to 215.1)
+     - 288.3 (304.2 to 319.3)
+     - 220.9 (231.4 to 247.4)
+     - 184.3 (191.6 to 209.0)
    * - scan_clk
      - shift
-     - 299.9 (293.9 to 363.1)
-     - 235.2 (229.1 to 279.2)
-     - 201.5 (196.0 to 243.6)
+     - 282.6 (278.4 to 331.9)
+     - 224.1 (220.2 to 268.6)
+     - 193.6 (188.0 to 236.1)
 
 The means come from the sign-off run and are taken midway between the early
 and late arrival of each register. The earliest and latest arrivals come from
 the block's own clock check, which takes the late arrival of flops and
-latches only (the SRAM clock pins hang about 40 ps earlier on purpose). The
-two come from different scripts, which is why a mean can lie below its
-earliest arrival. The latest scan_clk arrival at SS is over the
-specification's 350 ps insertion limit. At the port registers the arrivals
-stay within 22.0 ps (core_clk), 5.7 ps (ctl_clk), 3.5 ps (rx_clk) and
-35.0 ps (scan_clk) of the mean at SS.
+latches only (the SRAM clock pins hang about 30 to 50 ps earlier on purpose).
+The two come from different scripts, which is why a mean can lie below its
+earliest arrival. Run r09 took the scan_clk port buffer out; the next run
+puts back a strong SLVT one, which adds a few ps to scan_clk.
 
 Interfaces and port budgets
 ===========================
@@ -429,26 +426,30 @@ from the routed database, and ``make hold_view`` adds the hold report once
    * - View
      - Run
    * - GDS, abstract, Liberty, netlist, SPEF, constraints
-     - Not yet known. A set was built from run r08's database, but the block
-       is not signed off, so it is not for hand-off.
+     - run r09's routed database before its ECO stage. The block is not
+       signed off (hold -1.41 ps at FF, 70 pins over the slew limit), so
+       these views are for floorplanning and early timing of the top only.
    * - Hold report
-     - run r08's routed database: 4.62% of standard-cell area in every mode
-       and corner, under the 8% limit
+     - run r09's routed database before its ECO: 4.48% of standard-cell area in every
+       mode and corner, under the 8% limit
 
-The constraints built with run r08 are copies of the block's own, which source
-a file of the sign-off installation to find the mean clock arrival at the port
-registers. They therefore do not stand alone at the top, and hand-off
-constraints that do are not yet built.
+The view check (``make check_views``) compares the LEF with the database and
+each Liberty's setup, hold and clock-to-output arcs with timing of the routed
+block, within 1 ps or 1%. On run r09 every arc met that tolerance but the
+clock-to-output of w_link_up at FF, which the view gives 3.94 ps (1.01%) faster
+than the block. The port drives about 21 fF of its own wire, which the
+Liberty table takes as a lumped load. The hand-off SDC of each mode is
+written out resolved and reads in a plain OpenSTA session without a warning,
+with the same worst paths as the block's own report stage.
 
 What was not checked
 ====================
 
-* The block is not signed off. Run r08 missed setup by 11.5 ps at SS on one
-  clock-gate enable, left 191 pins over the slew limit at SS, and has the
-  VDD drop over its share.
-* No view was compared against the routed block. The Liberty models were not
-  timed against the block's own analysis, the abstract was not tried in a top
-  placement, and the GDS holds no SRAM layout.
+* The block is not signed off. Run r09 missed hold by 1.41 ps at FF on two
+  endpoints and left 70 pins over the slew limit at SS. Its ECO stage, which
+  repairs both, was not routed.
+* The abstract was not tried in a top placement, and the GDS holds no SRAM
+  layout.
 * The wire budgets between nodes above are derived from the block's slacks,
   not from an analysis of two placed nodes.
 * The hold slack of the core-ctl crossing paths alone, and with it the offset

@@ -99,3 +99,13 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,906
      - r08_gated_scan_ports_split_groups.rst
+   * - r09
+     - e732882
+     - GDS, whole sign-off run and own checks on the detailed route; ECO repairs run, ECO route not run
+     - +11.6 routed, extracted
+     - 0
+     - -1.41 at FF (2 endpoints)
+     - 0
+     - 0
+     - 14,906
+     - r09_closure_classes.rst, r09_scan_order.rst (scan re-order on the r09 tree, not routed)
