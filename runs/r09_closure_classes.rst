@@ -268,3 +268,26 @@ Not checked
 - The scan re-order, the 20 ps global-route hold margin, the fanout cap and
   the SLVT scan_clk port buffer were not routed in this run.
 - Splitting the clock-gate enable net by cluster of gate copies.
+
+Trial r10, to global route
+--------------------------
+
+A trial from an empty build folder (commit d71be59 for placement, with the
+scan re-order, the fanout cap of 40, the SLVT scan_clk port buffer and the
+20 ps global-route hold margin) reached global route before the session
+ended:
+
+.. code-block:: text
+
+   tree core_clk mean 299.7, late arrival 306.0 to 361.2 ps (spread 55.2)   (r09: 296.8, 298.2 to 346.7)
+   repair shift   727 slew, 14 fanout, 5 cap violations: 768 buffers in 361 nets
+                  1,915 hold endpoints, 1,879 hold buffers                  (r09: 7,655)
+   repair func    setup -116.28 -> -0.57 ps, 32 hold buffers
+   grt            overflow 0; setup -33.43 -> +15.16 ps after repair (132 buffers, 288 resized)
+                  14,001 hold endpoints under the 20 ps margin; repair not finished
+
+The re-order holds its gain through the flow's own repair. Two results need
+reading before the closing run: the core tree's latest arrival at placement
+rose by 14.5 ps with the new placement, which leaves little of the 350 ps
+insertion limit once routed, and the 20 ps hold margin at global route
+reaches about a third of all endpoints, against 522 at 10 ps in r09.
