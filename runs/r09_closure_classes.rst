@@ -284,10 +284,15 @@ ended:
                   1,915 hold endpoints, 1,879 hold buffers                  (r09: 7,655)
    repair func    setup -116.28 -> -0.57 ps, 32 hold buffers
    grt            overflow 0; setup -33.43 -> +15.16 ps after repair (132 buffers, 288 resized)
-                  14,001 hold endpoints under the 20 ps margin; repair not finished
+                  14,001 hold endpoints under the 20 ps margin; after 20 minutes the repair
+                  had reached 3,610 of them with 2,275 hold buffers (+1.3% area), and the
+                  session ended there
 
 The re-order holds its gain through the flow's own repair. Two results need
 reading before the closing run: the core tree's latest arrival at placement
 rose by 14.5 ps with the new placement, which leaves little of the 350 ps
 insertion limit once routed, and the 20 ps hold margin at global route
-reaches about a third of all endpoints, against 522 at 10 ps in r09.
+reaches about a third of all endpoints, against 522 at 10 ps in r09, and at
+the pace above would add several thousand buffers. The margin needed is the
+ECO's 6 ps plus the 9.3 ps that r09 lost, about 16 ps, or a smaller ECO
+margin away from the port registers.
