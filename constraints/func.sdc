@@ -45,6 +45,16 @@ set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
+
+# The flow's repair sessions set ::che_port_hold_margin (ps), which takes the
+# minimum port budgets below 0 by that much, so that the registers at the
+# ports keep that hold slack for the chip, which times the block from its
+# views. Sign-off, the views and the hand-off constraints read the budgets
+# as stated here, at 0.
+set port_hold_min 0
+if {[info exists ::che_port_hold_margin]} {
+  set port_hold_min [expr {-$::che_port_hold_margin}]
+}
 set core_outside [at_mean_arrival core_clk]
 set ctl_outside [at_mean_arrival ctl_clk]
 set rx_outside [at_mean_arrival rx_clk]
@@ -53,38 +63,38 @@ set rx_outside [at_mean_arrival rx_clk]
 set west_in [get_ports {w_stat_valid w_stat_data[*] w_thr_credit w_peer_up}]
 set west_out [get_ports {w_stat_credit w_thr_valid w_thr_data[*] w_link_up}]
 set_input_delay {*}$core_outside -max 360 $west_in
-set_input_delay {*}$core_outside -min 0 $west_in
+set_input_delay {*}$core_outside -min $port_hold_min $west_in
 set_output_delay {*}$core_outside -max 360 $west_out
-set_output_delay {*}$core_outside -min 0 $west_out
+set_output_delay {*}$core_outside -min $port_hold_min $west_out
 
 # east edge, adjacent node
 set east_in [get_ports {e_stat_credit e_thr_valid e_thr_data[*] e_peer_up}]
 set east_out [get_ports {e_stat_valid e_stat_data[*] e_thr_credit e_link_up}]
 set_input_delay {*}$core_outside -max 360 $east_in
-set_input_delay {*}$core_outside -min 0 $east_in
+set_input_delay {*}$core_outside -min $port_hold_min $east_in
 set_output_delay {*}$core_outside -max 360 $east_out
-set_output_delay {*}$core_outside -min 0 $east_out
+set_output_delay {*}$core_outside -min $port_hold_min $east_out
 
 # south edge, MIMO detector
 set south_in [get_ports s_est_ready]
 set south_out [get_ports {s_est_valid s_est_data[*] s_est_stream[*] s_est_occ[*] s_est_first s_est_last}]
 set_input_delay {*}$core_outside -max 450 $south_in
-set_input_delay {*}$core_outside -min 0 $south_in
+set_input_delay {*}$core_outside -min $port_hold_min $south_in
 set_output_delay {*}$core_outside -max 450 $south_out
-set_output_delay {*}$core_outside -min 0 $south_out
+set_output_delay {*}$core_outside -min $port_hold_min $south_out
 
 # north edge, pilot ingress
 set pilot_in [get_ports {pil_valid pil_data[*] pil_sop pil_occ[*]}]
 set_input_delay {*}$rx_outside -max 815 $pilot_in
-set_input_delay {*}$rx_outside -min 0 $pilot_in
+set_input_delay {*}$rx_outside -min $port_hold_min $pilot_in
 
 # north edge, AXI4-Lite
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] axi_irq}]
 set_input_delay {*}$ctl_outside -max 820 $axi_in
-set_input_delay {*}$ctl_outside -min 0 $axi_in
+set_input_delay {*}$ctl_outside -min $port_hold_min $axi_in
 set_output_delay {*}$ctl_outside -max 820 $axi_out
-set_output_delay {*}$ctl_outside -min 0 $axi_out
+set_output_delay {*}$ctl_outside -min $port_hold_min $axi_out
 
 # scan ports
 # In func mode scan_en keeps every scan flop on D, so scan_in reaches only SI
@@ -113,10 +123,10 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
   if {$input} {
     set_input_delay {*}$outside -max $budget $port
-    set_input_delay {*}$outside -min 0 $port
+    set_input_delay {*}$outside -min $port_hold_min $port
   } else {
     set_output_delay {*}$outside -max $budget $port
-    set_output_delay {*}$outside -min 0 $port
+    set_output_delay {*}$outside -min $port_hold_min $port
   }
 }
 

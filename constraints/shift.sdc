@@ -33,13 +33,23 @@ set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
+
+# The flow's repair sessions set ::che_port_hold_margin (ps), which takes the
+# minimum port budgets below 0 by that much, so that the registers at the
+# ports keep that hold slack for the chip, which times the block from its
+# views. Sign-off, the views and the hand-off constraints read the budgets
+# as stated here, at 0.
+set port_hold_min 0
+if {[info exists ::che_port_hold_margin]} {
+  set port_hold_min [expr {-$::che_port_hold_margin}]
+}
 set scan_outside [at_mean_arrival scan_clk]
 
 # scan ports
 set_input_delay {*}$scan_outside -max 1000 [get_ports scan_in*]
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min $port_hold_min [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 1000 [get_ports scan_out*]
-set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min $port_hold_min [get_ports scan_out*]
 
 # functional ports
 # The tester holds these steady during shift, but they still reach flops and
@@ -47,9 +57,9 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 set functional_in [get_ports {w_* e_* s_* pil_* axi_*} -filter "direction == input"]
 set functional_out [get_ports {w_* e_* s_* pil_* axi_*} -filter "direction == output"]
 set_input_delay {*}$scan_outside -max 1000 $functional_in
-set_input_delay {*}$scan_outside -min 0 $functional_in
+set_input_delay {*}$scan_outside -min $port_hold_min $functional_in
 set_output_delay {*}$scan_outside -max 1000 $functional_out
-set_output_delay {*}$scan_outside -min 0 $functional_out
+set_output_delay {*}$scan_outside -min $port_hold_min $functional_out
 
 # reset ports
 # Each raw reset clears both flops of its reset synchronizers directly, in its

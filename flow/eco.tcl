@@ -34,6 +34,10 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
+# The port registers keep 6 ps of hold for the chip, which times the block
+# from its views: the sign-off tool's notes on closing (asap7, at 20,000
+# cells and more) record hold 4 to 6 ps worse at a top than in the block.
+set ::che_port_hold_margin 6
 read_sdc $root/constraints/$mode.sdc
 set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -68,10 +72,17 @@ global_route -start_incremental
 # outputs of the SRAM read registers (up to 0.37 ns). Repair before routing
 # saw scan_mode only as a constant, so in shift it is freed for this repair
 # and held again for the rest. A 10% margin covers the rerouted nets.
+# The repair runs only where a pin is over its limit, since any repair costs
+# a second detailed route; it then keeps the 10% margin for the new wires.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_mode]
 }
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "$drv_count slew, capacitance and fanout violations on extracted wires"
+if {$drv_count > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
 }
@@ -85,9 +96,10 @@ if {$mode eq "func"} {
     -skip_buffer_removal -verbose
 }
 
-# The wires are extracted, so the margin covers only the few ps that the
-# chip's flat timing reads worse than the block alone.
-set hold_margin 6
+# The wires are extracted with the rules that sign-off reads (run r09: hold
+# -1.41 ps at FF here and in sign-off), so inside the block the repair is to
+# 0; the port registers keep 6 ps through the port margin above.
+set hold_margin 0
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -5,6 +5,9 @@ read_db $results/4_3_repair.odb
 define_corner_scenes {ss tt ff}
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
+# Hold repair here leaves the port registers 6 ps more than the rest (see the
+# ECO in flow/eco.tcl).
+set ::che_port_hold_margin 6
 read_sdc $root/constraints/func.sdc
 set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -58,17 +61,33 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
 
 # Run r09 lost 9.3 ps of hold from global route wires (+7.85 ps at a 10 ps
-# margin) to extraction (-1.41 ps, 64 endpoints), and the ECO after routing
-# repairs anything under 6 ps with a new detailed route. A 20 ps margin here
-# leaves the routed block above that, so the ECO has nothing to do.
+# margin) to extraction (-1.41 ps). The ECO after routing repairs only real
+# violations, with 6 ps kept at the port registers, and any repair there
+# costs a second detailed route, so the margin here must cover the loss.
+# At 20 ps the trial r10 found 14,001 endpoints under the margin (522 at
+# 10 ps in r09) and placed about 0.6 buffers an endpoint. 14 ps covers the
+# r09 loss with 4.7 ps to spare; the port registers get 20 ps through the
+# port margin above.
 estimate_parasitics -global_routing
-set hold_margin 20
+set hold_margin 14
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# Slew again, after setup and hold repair. In run r09, 8 pins outside the
+# 107-pin select net reached 0.321 to 0.331 ns at SS once routed, although
+# the slew repair above had left every pin 15% under the limit; setup and
+# hold repair add and resize cells after it.
+estimate_parasitics -global_routing
+unset_case_analysis $mode_ports
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 $mode_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design_2.rpt
 
 estimate_parasitics -global_routing
 check_placement -verbose
