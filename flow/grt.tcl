@@ -68,10 +68,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # 10 ps in r09) and placed about 0.6 buffers an endpoint. 14 ps covers the
 # r09 loss with 4.7 ps to spare; the port registers get 20 ps through the
 # port margin above.
+# Hold buffers may spend setup slack only down to 10 ps: in the first trial
+# of these margins the hold repair (1,167 buffers for 1,438 endpoints) took
+# setup from +15.16 to -1.65 ps, and run r09 gained only 0.9 ps of setup
+# from global route (+10.70) to extraction (+11.6).
 estimate_parasitics -global_routing
 set hold_margin 14
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
