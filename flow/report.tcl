@@ -20,6 +20,65 @@ foreach corner $corners {
   report_clock_skew -scenes $corner -setup
   report_clock_skew -scenes $corner -hold
 }
+
+# Worst slack of the paths through the ports, by interface, for the top's
+# budgets: setup and hold at each corner, in ps.
+proc port_slack {key ports delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -$key $ports -path_delay $delay -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "-"
+  }
+  return [format %.1f $worst]
+}
+set interfaces [dict get {
+  func {west w_* east e_* south s_* pilot pil_* control axi_*}
+  shift {scan {scan_in* scan_out*}}
+} $mode]
+sta::report_line ""
+sta::report_line "port slack (ps): interface corner setup_in setup_out hold_in hold_out"
+foreach {name pattern} $interfaces {
+  set inputs [get_ports $pattern -filter "direction == input"]
+  set outputs [get_ports $pattern -filter "direction == output"]
+  foreach corner $corners {
+    set row [list $name $corner]
+    foreach delay {max min} {
+      lappend row [expr {[llength $inputs] ? [port_slack from $inputs $delay $corner] : "-"}]
+      lappend row [expr {[llength $outputs] ? [port_slack to $outputs $delay $corner] : "-"}]
+    }
+    sta::report_line "port slack [join $row]"
+  }
+}
+
+# Worst slack of the core-ctl crossing paths each way, which bounds the offset
+# that the top may leave between the core_clk and ctl_clk pins.
+if {$mode eq "func"} {
+  sta::report_line ""
+  sta::report_line "crossing slack (ps): launch capture corner setup hold"
+  foreach {launch capture} {core_clk ctl_clk ctl_clk core_clk} {
+    foreach corner $corners {
+      set row [list $launch $capture $corner]
+      foreach delay {max min} {
+        set worst "-"
+        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                        -path_delay $delay -scenes $corner -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "-" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        lappend row [expr {$worst eq "-" ? "-" : [format %.1f $worst]}]
+      }
+      sta::report_line "crossing slack [join $row]"
+    }
+  }
+}
+
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
