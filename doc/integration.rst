@@ -82,7 +82,7 @@ The static drop limit of 3% of each rail is shared between the chip grid and
 the block, because their drops add. The block takes 1.5%, measured from its
 M9 pins, and the chip grid has the other 1.5% down to those pins.
 
-.. list-table:: Power and static IR drop (run r09, sign-off run, TT, workload)
+.. list-table:: Power and static IR drop (run r11, sign-off run, TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -90,13 +90,13 @@ M9 pins, and the chip grid has the other 1.5% down to those pins.
      - Value
      - Note
    * - Total power
-     - 92.5 mW
-     - of which macros 41.2 mW and clock network 21.4 mW
+     - 92.4 mW
+     - of which the clock network's 4,976 cells take 21.5 mW
    * - VDD drop from the M9 pins
-     - 0.69% (4.86 mV)
+     - 0.76% (5.31 mV)
      - within the block's 1.5% share
    * - VSS drop from the M9 pins
-     - 0.69% (4.84 mV)
+     - 0.69% (4.83 mV)
      - within the share
 
 The drop was computed with ideal supplies at the M9 straps. The power comes
@@ -143,10 +143,13 @@ no offset. The top must deliver them that way. The core finds which core_clk
 edge carries a ctl_clk edge from a toggle register in the ctl domain, so
 either phase of the divider is accepted, but an offset between the two pins
 adds straight to the skew of every core-ctl crossing. Inside the block that
-skew is 51.2 ps at SS between crossing flops (run r09, own clock check)
-against the specification's 80 ps. The hold slack of the crossing paths alone
-was not reported, so the offset that the top may leave is not known, and
-it should be taken as zero. The AXI port runs on ctl_clk itself, so the
+skew is 63.1 ps at SS between crossing flops (run r11, own clock check)
+against the specification's 80 ps. The report stage gives the worst slack of
+the crossing paths each way (run r11, lines "crossing slack"): core to ctl
+has 17.0 ps of hold at FF and 233.5 ps of setup at SS, ctl to core 33.9 ps of
+hold at FF and 48.9 ps of setup at SS. An offset between the two pins
+therefore must stay under 17.0 ps with ctl_clk late and under 33.9 ps with
+ctl_clk early, and the top should keep it well inside both. The AXI port runs on ctl_clk itself, so the
 control processor's AXI manager must be clocked by the same ctl_clk.
 
 For balancing, the top should take the mean arrival of each clock at the
@@ -154,7 +157,7 @@ block's registers as the block's insertion delay. The port budgets below
 count from the same mean, so a top tree that gives a neighbour's registers the
 same arrival as the block's mean leaves every budget as it stands.
 
-.. list-table:: Clock arrival at the registers, in ps (run r09, routed and extracted)
+.. list-table:: Clock arrival at the registers, in ps (run r11, routed and extracted)
    :header-rows: 1
    :widths: 16 10 24 24 24
 
@@ -165,32 +168,34 @@ same arrival as the block's mean leaves every budget as it stands.
      - FF mean (earliest to latest)
    * - core_clk
      - func
-     - 281.3 (278.1 to 331.5)
-     - 224.0 (220.2 to 268.6)
-     - 194.4 (190.9 to 236.4)
+     - 269.2 (268.3 to 331.7)
+     - 212.6 (209.3 to 266.7)
+     - 183.4 (179.1 to 233.8)
    * - ctl_clk
      - func
-     - 300.1 (309.7 to 330.3)
-     - 229.7 (231.7 to 254.0)
-     - 191.0 (187.9 to 213.1)
+     - 295.6 (310.3 to 339.8)
+     - 224.9 (234.8 to 257.6)
+     - 186.0 (192.7 to 211.3)
    * - rx_clk
      - func
-     - 288.3 (304.2 to 319.3)
-     - 220.9 (231.4 to 247.4)
-     - 184.3 (191.6 to 209.0)
+     - 286.2 (298.5 to 326.0)
+     - 219.5 (225.3 to 252.3)
+     - 183.2 (184.2 to 214.1)
    * - scan_clk
      - shift
-     - 282.6 (278.4 to 331.9)
-     - 224.1 (220.2 to 268.6)
-     - 193.6 (188.0 to 236.1)
+     - 288.5 (282.3 to 354.2)
+     - 226.9 (219.6 to 277.0)
+     - 194.9 (187.4 to 242.1)
 
-The means come from the sign-off run and are taken midway between the early
-and late arrival of each register. The earliest and latest arrivals come from
-the block's own clock check, which takes the late arrival of flops and
-latches only (the SRAM clock pins hang about 30 to 50 ps earlier on purpose).
-The two come from different scripts, which is why a mean can lie below its
-earliest arrival. Run r09 took the scan_clk port buffer out; the next run
-puts back a strong SLVT one, which adds a few ps to scan_clk.
+The means come from the flow's report stage (lines "mean insertion" of
+reports/final_func.rpt and final_shift.rpt) and are taken midway between the
+early and late arrival of each register. The earliest and latest arrivals
+come from the block's own clock check, which takes the late arrival of flops
+and latches only (the SRAM clock pins hang about 30 to 50 ps earlier on
+purpose). The two come from different scripts, which is why a mean can lie
+below its earliest arrival. scan_clk's latest arrival at SS, 354.2 ps, is
+over the specification's 350 ps insertion limit (the block's open item): its
+port buffer, a BUFx6f of SLVT, sits ahead of the three root muxes.
 
 Interfaces and port budgets
 ===========================
@@ -248,7 +253,7 @@ The slack inside the block against these budgets tells the top how much room
 the block leaves. Setup is at SS with 5% OCV and hold is the worst of SS, TT
 and FF, in mode func (shift for the scan ports).
 
-.. list-table:: Worst slack at the port registers, in ps (run r08, sign-off run)
+.. list-table:: Worst slack at the port registers, in ps (run r11, report stage on the routed block)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -258,62 +263,70 @@ and FF, in mode func (shift for the scan ports).
      - Hold, inputs (FF)
      - Hold, outputs (FF)
    * - West chain
-     - 250.7
-     - 224.2
-     - 27.0
-     - 32.0
+     - 264.7
+     - 175.7
+     - 21.1
+     - 30.8
    * - East chain
-     - 196.1
-     - 185.3
-     - 24.5
-     - 45.7
+     - 247.3
+     - 203.3
+     - 26.5
+     - 39.9
    * - South readout
-     - 10.3 (s_est_ready)
-     - 264.4
-     - 45.4
-     - 36.1
+     - 46.0 (s_est_ready)
+     - 205.2
+     - 23.1
+     - 40.4
    * - North pilot
-     - 873.9
+     - 856.7
      -
-     - 10.3
+     - 36.8
      -
    * - North control
-     - 558.8
-     - 757.6
-     - 16.4
-     - 38.2
+     - 491.9
+     - 727.3
+     - 21.6
+     - 38.0
    * - Scan
-     - 3,542.7
-     - 3,601.8
-     - 8.8
-     - 47.7
+     - 3,571.0
+     - 3,625.7
+     - 34.4
+     - 57.7
+
+The report stage of the flow (``make pnr_report``) writes these figures for
+every corner into reports/final_func.rpt and final_shift.rpt of the build,
+on the lines that begin with "port slack". The flow repairs hold at the port
+registers to at least 6 ps after routing (20 ps on global route wires), so
+that the top, which times the block from its views, keeps that margin for
+the few ps that its own timing may read worse; the smallest hold slack at a
+port register in run r11 is 21.1 ps.
 
 What each partner must meet follows from these two tables.
 
 * **Neighbour nodes.** Both ends of a chain link are che_node, so what the
   top controls is the wire between the pins and the clock offset between the
-  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 185.3 =
-  338.8 ps after the edge, and a west input may arrive as late as 360 + 250.7
-  = 610.7 ps, so the wire from an east pin to the next node's west pin may
-  take about 270 ps at SS. West outputs leave by 909.09 - 25 - 360 - 224.2 =
-  299.9 ps and east inputs are needed by 360 + 196.1 = 556.1 ps, so the wire
+  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 203.3 =
+  320.8 ps after the edge, and a west input may arrive as late as 360 + 264.7
+  = 624.7 ps, so the wire from an east pin to the next node's west pin may
+  take about 300 ps at SS. West outputs leave by 909.09 - 25 - 360 - 175.7 =
+  348.4 ps and east inputs are needed by 360 + 247.3 = 607.3 ps, so the wire
   back from a west pin to the east pin of the node before may take about
-  256 ps (all from run r08). These figures count the setup uncertainty in
+  258 ps (all from run r11). These figures count the setup uncertainty in
   both blocks and are therefore about 25 ps short. For hold, any offset
   between the core_clk arrivals of two neighbours must stay below the sum of
   the output margin of one and the input margin of the other (at least
-  24.5 + 32.0 ps at FF in run r08).
-* **MIMO detector.** s_est_ready has only 10.3 ps of setup slack left inside
-  the block, so the detector must drive it to the pin within the 450 ps input
-  budget exactly. The outputs leave their pins by 909.09 - 25 - 450 - 264.4 =
-  169.7 ps after the edge. The detector's own hold requirement must fit within
-  the 36.1 ps output margin.
+  26.5 + 30.8 ps at FF in run r11).
+* **MIMO detector.** s_est_ready has 46.0 ps of setup slack left inside the
+  block, so the detector must drive it to the pin within the 450 ps input
+  budget with little to spare. The outputs leave their pins by
+  909.09 - 25 - 450 - 205.2 = 228.9 ps after the edge. The detector's own hold
+  requirement must fit within the 40.4 ps output margin.
 * **Front end.** pil_* must reach the pins within 815 ps of the rx_clk edge
-  at the block's port registers and must not change more than 10.3 ps before
+  at the block's port registers and must not change more than 36.8 ps before
   it. The front end's launching flops and the block therefore need the same
   rx_clk arrival, or the difference must come out of these figures.
 * **AXI manager.** Its signals must reach the pins within 820 ps of the
-  ctl_clk edge and must not change more than 16.4 ps before it, and it must
+  ctl_clk edge and must not change more than 21.6 ps before it, and it must
   capture the block's outputs within the 820 ps output budget.
 
 The chain is level-based and needs no start-up order between nodes. A head
@@ -426,34 +439,37 @@ from the routed database, and ``make hold_view`` adds the hold report once
    * - View
      - Run
    * - GDS, abstract, Liberty, netlist, SPEF, constraints
-     - run r09's routed database before its ECO stage. The block is not
-       signed off (hold -1.41 ps at FF, 70 pins over the slew limit), so
-       these views are for floorplanning and early timing of the top only.
+     - run r11's routed database after its ECO stage, which ended in SIGNOFF
+       PASS (setup +16.1 ps at SS, hold +6.3 ps, no pin over the slew limit)
    * - Hold report
-     - run r09's routed database before its ECO: 4.48% of standard-cell area in every
-       mode and corner, under the 8% limit
+     - run r11: 1.84% of standard-cell area (3,272 cells, 333.94 um2) in every
+       mode and corner, under the 8% limit, every class within its plan share
 
 The view check (``make check_views``) compares the LEF with the database and
 each Liberty's setup, hold and clock-to-output arcs with timing of the routed
-block, within 1 ps or 1%. On run r09 every arc met that tolerance but the
-clock-to-output of w_link_up at FF, which the view gives 3.94 ps (1.01%) faster
-than the block. The port drives about 21 fF of its own wire, which the
-Liberty table takes as a lumped load. The hand-off SDC of each mode is
-written out resolved and reads in a plain OpenSTA session without a warning,
-with the same worst paths as the block's own report stage.
+block, within 1 ps or 1%. On run r11 every arc met that tolerance; the largest
+difference is the clock-to-output of w_link_up at FF, 2.92 ps (view 366.71 ps,
+block 369.63 ps). The port drives some of its own wire, which the Liberty
+table takes as a lumped load. On run r09 the same arc missed the tolerance by
+0.02 ps, which is the failure that the check was seen to give. The hand-off
+SDC of each mode is written out resolved and reads in a plain OpenSTA session
+without a warning, with the same worst paths as the block's own report stage.
 
 What was not checked
 ====================
 
-* The block is not signed off. Run r09 missed hold by 1.41 ps at FF on two
-  endpoints and left 70 pins over the slew limit at SS. Its ECO stage, which
-  repairs both, was not routed.
+* scan_clk's insertion at SS is 4.2 ps over the specification's 350 ps
+  (run r11, the block's own clock check). Sign-off times every path with the
+  built tree, so this touches only the top's balancing of scan_clk.
+* Hold inside the block carries no margin beyond sign-off's (worst +6.3 ps);
+  the tool notes on closing record hold 4 to 6 ps worse when a top is timed
+  flat, so a flat top timing should be run before tape-out.
 * The abstract was not tried in a top placement, and the GDS holds no SRAM
   layout.
 * The wire budgets between nodes above are derived from the block's slacks,
   not from an analysis of two placed nodes.
-* The hold slack of the core-ctl crossing paths alone, and with it the offset
-  allowed between the core_clk and ctl_clk pins, was not measured.
+* The offset allowed between the core_clk and ctl_clk pins is derived from
+  the block's crossing slacks, not timed with a top's clock tree.
 * Capture cycles in test were not constrained or timed.
 * With scan_en held at 1 on its port, as the shift constraints have it,
   OpenSTA disables the rising clock arc of the kit's clock gates, and no flop

@@ -109,3 +109,23 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,906
      - r09_closure_classes.rst, r09_scan_order.rst (scan re-order on the r09 tree, not routed)
+   * - r10
+     - b1c33cf, 17a32fa
+     - global route trials on the databases of the r10 trial (margins by place)
+     - -1.65, then +7.71 after global routing
+     - 0
+     - +10.78 after global routing (ports 6 ps tighter)
+     - 0
+     - 
+     - 14,906
+     - r11_closing.rst
+   * - r11
+     - 17a32fa, a2e60b7
+     - from an empty build folder to GDS with the ECO, whole sign-off run (SIGNOFF PASS) and own checks (clock check fails on scan_clk insertion)
+     - +16.1 routed, extracted
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 14,906
+     - r11_closing.rst
