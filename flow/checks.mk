@@ -111,8 +111,8 @@ clock_power:
 CHECK_VIEWS ?= $(CHE_BUILD)/views
 CHECK_VIEW_SPEF ?= $(CHE_BUILD)/final/che_node.spef
 
-.PHONY: check_views check_sdc_views
-checks: check_views check_sdc_views
+.PHONY: check_views check_sdc_views check_footprint
+checks: check_views check_sdc_views check_footprint
 
 check_views:
 	python3 $(CHECK_SCRIPTS)/view_check.py --views $(CHECK_VIEWS) --odb $(CHECK_ROUTED) \
@@ -122,3 +122,13 @@ check_sdc_views:
 	@mkdir -p $(CHECK_WORK)
 	CHE_BUILD=$(CHE_BUILD) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_WORK=$(CHECK_WORK) \
 	  sta -no_init -no_splash -exit $(CHECK_SCRIPTS)/sdc_views.tcl
+
+# The footprint that a top places the block by, the outline and each pin's
+# edge, order, layer and shape, against the abstract of the release named by
+# CHECK_FOOTPRINT_REF (release 1.0, whose outline and pins later releases keep).
+CHECK_FOOTPRINT_REF ?= 220eaf6
+check_footprint:
+	@mkdir -p $(CHECK_WORK)
+	git -C $(CHE_ROOT) show $(CHECK_FOOTPRINT_REF):views/che_node.lef > $(CHECK_WORK)/footprint_reference.lef
+	python3 $(CHECK_SCRIPTS)/lef_footprint.py --reference $(CHECK_WORK)/footprint_reference.lef \
+	  --reference-label $(CHECK_FOOTPRINT_REF):views/che_node.lef --candidate $(CHECK_VIEWS)/che_node.lef

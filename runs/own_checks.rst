@@ -105,6 +105,15 @@ in the build folder and are not kept. This page lists what was run.
      - ``CHECK FAIL clock cell core_clk_top_7 is not in ...``, exit 1. The
        whole file passes, and its clock cells add up to the sign-off's
        clock_power_mw (21.507 mW)
+   * - footprint against release 1.0 (flow/checks/lef_footprint.py,
+       make check_footprint)
+     - release 1.0's views/che_node.lef with one shape of axi_arready moved
+       by 0.088 um, and a copy with its SIZE made 180.0 um tall
+     - ``CHECK FAIL footprint differs from the reference``, exit 1, with
+       the moved RECT line of axi_arready and the SIZE line in the diff; a
+       missing candidate gives ``CHECK FAIL candidate ...: missing or
+       empty``. The unchanged file against 220eaf6 passes (629 pins, 653
+       shapes)
 
 The scan shift simulation, the first hold report (which failed on a class
 over its share) and the skew, insertion, Gray skew, SLVT and utilization
