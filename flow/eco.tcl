@@ -143,6 +143,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$changed cells added or resized, wires removed from $touched nets"
+# The count goes to the ECO route (flow/eco_route.tcl), which passes the
+# routed database through unchanged when neither session changed a cell.
+set channel [open $results/$output.changes w]
+puts $channel $changed
+close $channel
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$mode.rpt
 
 # No detailed route here: in run r08 the router, started in this session with
