@@ -132,3 +132,14 @@ check_footprint:
 	git -C $(CHE_ROOT) show $(CHECK_FOOTPRINT_REF):views/che_node.lef > $(CHECK_WORK)/footprint_reference.lef
 	python3 $(CHECK_SCRIPTS)/lef_footprint.py --reference $(CHECK_WORK)/footprint_reference.lef \
 	  --reference-label $(CHECK_FOOTPRINT_REF):views/che_node.lef --candidate $(CHECK_VIEWS)/che_node.lef
+
+# V1 corner-to-corner spacing over the whole block, which sign-off's deck
+# samples by windows
+CHECK_DEF ?= $(CHE_BUILD)/final/che_node.def
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: check_v1_corner
+checks: check_v1_corner
+check_v1_corner:
+	python3 $(CHECK_SCRIPTS)/v1_corner.py --def $(CHECK_DEF) \
+	  --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  --cell-lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -105,6 +105,13 @@ in the build folder and are not kept. This page lists what was run.
      - ``CHECK FAIL clock cell core_clk_top_7 is not in ...``, exit 1. The
        whole file passes, and its clock cells add up to the sign-off's
        clock_power_mw (21.507 mW)
+   * - V1 corner-to-corner spacing over the whole block
+       (flow/checks/v1_corner.py, make check_v1_corner)
+     - the final DEF of the flow at commit 158f1de (run r14's route before
+       the V1 keep-out), whose sampled sign-off deck found one V1.S.2 marker
+     - ``CHECK FAIL 2 V1 cut pairs under 23 nm corner to corner``, exit 1:
+       18.4 nm at (133.358, 37.638), the marker that the deck found, and
+       20.6 nm at (62.704, 64.944), in a window that the deck did not draw
    * - footprint against release 1.0 (flow/checks/lef_footprint.py,
        make check_footprint)
      - release 1.0's views/che_node.lef with one shape of axi_arready moved
