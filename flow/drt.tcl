@@ -10,7 +10,7 @@ set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # V1 keep-out around the clock gates' own V1 cuts
 # The technology LEF gives V1 cuts 18 nm of spacing, and the kit's deck wants
-# 23 nm corner to corner between cuts with an M2 end-cap (V1.S.2). In run r14
+# 23 nm corner to corner between cuts with an M2 end-cap (V1.S.2). In trial r14a
 # the router dropped two clock-net V1 cuts onto ICGx8DC pins 18.4 and 20.6 nm
 # diagonally from the gate's own V1 cuts. Each of those cuts gets a V1
 # obstruction 6 nm larger on every side for the route, so that a routed cut

@@ -107,8 +107,8 @@ in the build folder and are not kept. This page lists what was run.
        clock_power_mw (21.507 mW)
    * - V1 corner-to-corner spacing over the whole block
        (flow/checks/v1_corner.py, make check_v1_corner)
-     - the final DEF of the flow at commit 158f1de (run r14's route before
-       the V1 keep-out), whose sampled sign-off deck found one V1.S.2 marker
+     - the final DEF of trial r14a (commit 158f1de, before the V1
+       keep-out), whose sampled sign-off deck found one V1.S.2 marker
      - ``CHECK FAIL 2 V1 cut pairs under 23 nm corner to corner``, exit 1:
        18.4 nm at (133.358, 37.638), the marker that the deck found, and
        20.6 nm at (62.704, 64.944), in a window that the deck did not draw
