@@ -39,9 +39,13 @@ ci-flow: check_floorplan signoff_early
 # The whole sign-off from a clean checkout: the block to GDS, its views and
 # timing reports, the sign-off command, then the own checks on the routed
 # database. The checks run whatever the verdict, and the target fails if
-# either part failed.
+# either part failed. A closing run that renews the release's views and
+# figures sets SIGNOFF_RECORD=1: its views are copied to views/ and the
+# sign-off runs with --record, which writes runs/signoff.csv.
+SIGNOFF_RECORD ?= 0
 signoff: pnr views
-	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
+	$(if $(filter 1,$(SIGNOFF_RECORD)),$(MAKE) --no-print-directory views_commit &&) \
+	  signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record); verdict=$$?; \
 	  $(MAKE) --no-print-directory -k checks; checks=$$?; \
 	  exit $$(( verdict || checks ))
 
