@@ -21,6 +21,9 @@ foreach session {5_3_eco_func 5_3_eco_shift} {
 if {$changes == 0} {
   puts "no cell changed after routing: 5_2_route.odb passes through, detailed routing not run"
   file copy -force $results/5_2_route.odb $results/5_4_eco.odb
+  # The copy keeps the routed database's date, which is older than this
+  # stage's stamp, so make would run the stage again on every call.
+  file mtime $results/5_4_eco.odb [clock seconds]
   exit
 }
 
