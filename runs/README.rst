@@ -149,3 +149,33 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,906
      - r12_rebuild_and_trees.rst
+   * - r13
+     - 9fd9495
+     - from an empty build folder to GDS, whole sign-off run (SIGNOFF FAIL: routing, drc, lvs, rebuilt, record) and own checks (all pass); the ECO route passed the repair sessions' database through, which had lost the router's patches
+     - 
+     - 
+     - 
+     - 0
+     - thousands of corner-spacing markers
+     - 14,906
+     - r14_closing.rst
+   * - r14a
+     - bf7bbfb, 158f1de
+     - r13's flow rebuilt from an empty build folder; sign-off's routing check on each stage's database; with the ECO route mended, GDS, whole sign-off run (SIGNOFF FAIL: drc, one V1.S.2 marker) and own checks (all pass)
+     - +2.62 routed, extracted
+     - 0
+     - +0.19 at FF
+     - 0
+     - 1 (V1.S.2)
+     - 14,906
+     - r14_closing.rst
+   * - r14
+     - 158f1de, aacccb5
+     - from an empty build folder to GDS, one detailed route and no ECO route, whole sign-off run with --record (SIGNOFF PASS) and own checks
+     - +2.6 routed, extracted
+     - 0
+     - +0.14 at FF
+     - 0
+     - 0
+     - 14,906
+     - r14_closing.rst

@@ -97,3 +97,123 @@ stack from M4. No flop pin had such a pair. The detailed route now places a
 V1 obstruction over each of the gates' own V1 cuts, 6 nm larger on every
 side (4,712 of them on 248 gates), for the route only, and removes them
 before the database is written (commit c3f5875).
+
+r14: closing run
+----------------
+
+``make signoff FLOW_THREADS=8`` started on an empty build folder at commit
+158f1de. While it was in the global route, trial r14a's sign-off showed the
+V1 fault, so the run was stopped at the start of its detailed route, and
+``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=1`` was started again on the
+same folder at commit aacccb5, which holds the V1 keep-out. Each stage's
+stamp keys on the content of its inputs, so every stage up to the shift hold
+repair on global-route wires was kept and the rest ran once. The first
+stages' outputs match trial r14a's (global route: 666 slew buffers in 333
+nets, setup +12.91 ps, hold +14.00 ps).
+
+Stage times (wall clock, 15 cores; trial r14a's sign-off run shared the
+machine up to the detailed route):
+
+.. code-block:: text
+
+   synthesis                                   4 min
+   scan, floorplan, taps, grid                 1 min
+   global and detailed placement, scan stitch  8 min
+   trees, scan re-order, repair (shift, func)  9 min
+   global route and its repair                39 min
+   shift hold repair on global-route wires    13 min
+   detailed route                             36 min (router 27 min 53 s), peak 19.4 GB
+   ECO repair, func and shift                  7 min, nothing to repair, no ECO route
+   finish, GDS, report stage and views        14 min
+   sign-off run                               33 min (its longest check 1,682 s)
+
+Global route: overflow 0, 954,445 um, usage M2 51.6%, M3 38.5%, M4 38.1%,
+M5 13.1%, M6 29.1%, M7 2.9%. The detailed route's markers after each pass
+were 29,639, 3,490, 2,307, 82, 16, 9, 9 and 0 (trial r14a without the
+keep-outs: 29,634, 3,486, 2,306, 83, 16, 9, 9, 0). The ECO sessions read
+setup +2.62 ps and hold +0.14 ps on extracted wires and changed no cell, so
+the router's database went to the finish stage as it was.
+
+The views were copied to views/ and ``signoff run signoff/che_node.toml
+--record`` ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   figures: cell_area_um2=17647 wire_length_um=7.4932e+05 power_mw=82.723
+            setup_slack_ns=0.002615 hold_slack_ns=0.000144
+   SIGNOFF PASS che_node: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make check_v1_corner`` on its final DEF: ``CHECK PASS no V1 cut pair
+under 23 nm corner to corner`` (4,441,850 cuts).
+
+.. image:: img/r14_clock.png
+   :width: 480
+
+The picture shows the macros, the placed cells and the clock nets' wires
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11 (release 1.0)
+     - r14
+   * - setup at SS, routed and extracted
+     - +16.1 ps
+     - +2.6 ps (u_power_sums.tap_sum[3024] to tap_sum[1549])
+   * - hold, worst corner
+     - +6.3 ps
+     - +0.14 ps at FF (ls_data[242] to u_bank_arbiter.queue_data[1][114])
+   * - slew over 0.32 ns
+     - none
+     - none (worst 0.270 ns at SS)
+   * - IR drop, VDD
+     - 0.76% (5.31 mV)
+     - 0.91% (6.37 mV)
+   * - power at TT, workload
+     - 92.4 mW
+     - 82.7 mW
+   * - clock network power at TT, workload (make clock_power)
+     - 21.51 mW
+     - 11.88 mW (-44.7%)
+   * - cell area
+     - 18,160 um2
+     - 17,647 um2
+   * - wire length
+     - 758,118 um
+     - 749,317 um
+   * - detailed routes, time and peak
+     - two, 1 h 37 min and 1 h 47 min, 40.8 GB
+     - one, 27 min 53 s (router), 19.4 GB
+
+Setup and hold are thinner than release 1.0's. The global route repairs to
+15 ps of setup and 14 ps of hold, and the ECO repairs only below 0 inside the
+block (6 ps at the port registers), so the detailed route's own loss sets
+the final figure: 10.3 ps of setup and 13.9 ps of hold between the global
+route and extraction in this run. The flow repeats exactly at a fixed thread
+count (trial r14a and r14 agree on every figure up to the route), so no
+spread between builds has to be covered; the top-level margin for hold is
+kept at the port registers.
+
+Clock power by kind, TT, workload (``make clock_power`` on the final
+database with the sign-off's power file):
+
+.. code-block:: text
+
+   kind                                  cells    total_uW   share
+   root muxes, root and port buffers         6        49.6    0.1%
+   top-tree buffers                        111      2391.8    2.9%
+   group drivers                            87      1309.5    1.6%
+   clock gates and copies (ICG)            248      1006.4    1.2%
+   leaf buffers                           1194      6798.3    8.2%
+   pad buffers                              11         9.1    0.0%
+   SRAM clock buffers                       23       318.7    0.4%
+   clock network                          1680     11883.4   14.4%
+   sign-off clock power 11.883 mW, this table 11.883 mW
