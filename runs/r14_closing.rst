@@ -217,3 +217,31 @@ database with the sign-off's power file):
    SRAM clock buffers                       23       318.7    0.4%
    clock network                          1680     11883.4   14.4%
    sign-off clock power 11.883 mW, this table 11.883 mW
+
+Own checks
+----------
+
+``make -k checks`` on r14's routed database, in the same invocation:
+
+.. code-block:: text
+
+   SCAN PASS 16 chains, 22283 bits checked over 2654 cycles
+   SCAN FAIL 700 of 22283 bits wrong (chain 5 broken on purpose): caught
+   FOURSTATE PASS (final netlist)
+   func   FF     total       2659     271.38     1.54     8.00  under the limit
+   shift  FF     scan         663      67.67     0.38     3.00
+   CHECK PASS hold repair under the limit in every mode and corner
+   func   SS     core_clk             18524    260.4    320.9     60.5
+   func   FF     core_ctl_crossing     1246        -        -     52.2
+   func   SS     core_ctl_gate_enable    60        -        -     69.8  reported, not judged
+   shift  SS     scan_clk             20219    274.4    334.9     60.5
+   shift  FF     scan_clk             20219    174.3    237.9     63.7
+   CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps
+   CHECK PASS Gray pointer skew within 400.0 ps (65.1 ps)
+   CHECK PASS SLVT on 8.45% of cells, limit 28%
+   CHECK PASS utilization 55.54%, floorplan target 56% +/- 1
+
+The clock check passes for the first time since the scan port buffer came
+in (r11: scan_clk 354.2 ps), so its row leaves signoff/pending. The figures
+equal trial r14a's to the tenth of a ps: the V1 keep-out moved no clock wire
+that the check can see.
