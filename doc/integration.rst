@@ -10,10 +10,11 @@ These notes give the owner of the chip top what is needed to place, power,
 clock and time the block. What happens at the ports cycle by cycle is in
 *che_node interfaces*, and the reasons behind the sizes are in *che_node plan*.
 
-The block is not signed off. Every figure below names the run that made it
-(the runs table of the repository gives the commit). A later run will
-replace them, so they are kept in a few tables, and the text derives from
-those.
+The block is signed off on run r14's build. Release 1.1 is not made yet,
+because a second build from a clean checkout has not yet repeated run r14's
+figures. Every figure below names the run that made it (the runs table of the
+repository gives the commit). A later run will replace them, so they are kept
+in a few tables, and the text derives from those.
 
 Outline and pins
 ================
@@ -82,7 +83,7 @@ The static drop limit of 3% of each rail is shared between the chip grid and
 the block, because their drops add. The block takes 1.5%, measured from its
 M9 pins, and the chip grid has the other 1.5% down to those pins.
 
-.. list-table:: Power and static IR drop (run r11, sign-off run, TT, workload)
+.. list-table:: Power and static IR drop (run r14, sign-off run, TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -90,13 +91,13 @@ M9 pins, and the chip grid has the other 1.5% down to those pins.
      - Value
      - Note
    * - Total power
-     - 92.4 mW
-     - of which the clock network's 4,976 cells take 21.5 mW
+     - 82.7 mW
+     - of which the clock network's 1,680 cells take 11.9 mW
    * - VDD drop from the M9 pins
-     - 0.76% (5.31 mV)
+     - 0.91% (6.37 mV)
      - within the block's 1.5% share
    * - VSS drop from the M9 pins
-     - 0.69% (4.83 mV)
+     - 0.68% (4.78 mV)
      - within the share
 
 The drop was computed with ideal supplies at the M9 straps. The power comes
@@ -143,21 +144,22 @@ no offset. The top must deliver them that way. The core finds which core_clk
 edge carries a ctl_clk edge from a toggle register in the ctl domain, so
 either phase of the divider is accepted, but an offset between the two pins
 adds straight to the skew of every core-ctl crossing. Inside the block that
-skew is 63.1 ps at SS between crossing flops (run r11, own clock check)
-against the specification's 80 ps. The report stage gives the worst slack of
-the crossing paths each way (run r11, lines "crossing slack"): core to ctl
-has 17.0 ps of hold at FF and 233.5 ps of setup at SS, ctl to core 33.9 ps of
-hold at FF and 48.9 ps of setup at SS. An offset between the two pins
-therefore must stay under 17.0 ps with ctl_clk late and under 33.9 ps with
-ctl_clk early, and the top should keep it well inside both. The AXI port runs on ctl_clk itself, so the
-control processor's AXI manager must be clocked by the same ctl_clk.
+skew is at most 52.2 ps between crossing flops (at FF, run r14, own clock
+check) against the specification's 80 ps. The report stage gives the worst
+slack of the crossing paths each way (run r14, lines "crossing slack"): core
+to ctl has 32.2 ps of hold at FF and 186.7 ps of setup at SS, ctl to core
+10.8 ps of hold at FF and 60.0 ps of setup at SS. An offset between the two
+pins therefore must stay under 32.2 ps with ctl_clk late and under 10.8 ps
+with ctl_clk early, and the top should keep it well inside both. The AXI
+port runs on ctl_clk itself, so the control processor's AXI manager must be
+clocked by the same ctl_clk.
 
 For balancing, the top should take the mean arrival of each clock at the
 block's registers as the block's insertion delay. The port budgets below
 count from the same mean, so a top tree that gives a neighbour's registers the
 same arrival as the block's mean leaves every budget as it stands.
 
-.. list-table:: Clock arrival at the registers, in ps (run r11, routed and extracted)
+.. list-table:: Clock arrival at the registers, in ps (run r14, routed and extracted)
    :header-rows: 1
    :widths: 16 10 24 24 24
 
@@ -168,24 +170,24 @@ same arrival as the block's mean leaves every budget as it stands.
      - FF mean (earliest to latest)
    * - core_clk
      - func
-     - 269.2 (268.3 to 331.7)
-     - 212.6 (209.3 to 266.7)
-     - 183.4 (179.1 to 233.8)
+     - 269.9 (260.4 to 320.9)
+     - 216.7 (208.0 to 260.4)
+     - 189.1 (180.9 to 229.7)
    * - ctl_clk
      - func
-     - 295.6 (310.3 to 339.8)
-     - 224.9 (234.8 to 257.6)
-     - 186.0 (192.7 to 211.3)
+     - 272.4 (274.7 to 299.9)
+     - 205.4 (204.5 to 226.3)
+     - 168.1 (165.8 to 185.6)
    * - rx_clk
      - func
-     - 286.2 (298.5 to 326.0)
-     - 219.5 (225.3 to 252.3)
-     - 183.2 (184.2 to 214.1)
+     - 253.9 (267.4 to 288.3)
+     - 196.6 (205.5 to 224.4)
+     - 165.3 (171.0 to 189.9)
    * - scan_clk
      - shift
-     - 288.5 (282.3 to 354.2)
-     - 226.9 (219.6 to 277.0)
-     - 194.9 (187.4 to 242.1)
+     - 281.3 (274.4 to 334.9)
+     - 223.9 (215.2 to 270.7)
+     - 193.8 (174.3 to 237.9)
 
 The means come from the flow's report stage (lines "mean insertion" of
 reports/final_func.rpt and final_shift.rpt) and are taken midway between the
@@ -193,56 +195,32 @@ early and late arrival of each register. The earliest and latest arrivals
 come from the block's own clock check, which takes the late arrival of flops
 and latches only (the SRAM clock pins hang about 30 to 50 ps earlier on
 purpose). The two come from different scripts, which is why a mean can lie
-below its earliest arrival. scan_clk's latest arrival at SS, 354.2 ps, is
-over the specification's 350 ps insertion limit (the block's open item): its
-port buffer, a BUFx6f of SLVT, sits ahead of the three root muxes.
+below its earliest arrival. scan_clk's latest arrival at SS is 334.9 ps in
+run r14, within the specification's 350 ps insertion limit. That figure
+includes the scan_clk port buffer (a BUFx6f of SLVT), which sits ahead of the
+three root muxes.
 
 Clock-gate enables from ctl_clk
 -------------------------------
 
-Eighteen clock gates of the core tree take their enable from ctl_clk
+Some clock gates of the core tree take their enable from ctl_clk
 configuration registers (cfg_role and cfg_enable among them), and no gate of
-the ctl tree takes its enable from core_clk. A gate captures its enable in its
-own latch at the gate's clock pin, which sits a branch above the registers
-that it clocks. That pin sees core_clk about 100 ps before the registers do,
-so the block's own clock check finds up to 116.1 ps between a launching
-ctl_clk register and its gate (run r11, row core_ctl_gate_enable, 46 pairs)
-and reports it without holding it to the 80 ps skew limit, which applies to
-crossing flops. What matters is the slack of these paths, which sign-off
-times like any other.
-
-.. list-table:: Worst slack of the ctl_clk paths into the core clock-gate enables, in ps (the release 1.0 flow rebuilt, detailed route before the ECO, extracted)
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Corner
-     - Setup
-     - Hold
-   * - SS
-     - 93.5
-     - 267.6
-   * - TT
-     - 321.4
-     - 183.8
-   * - FF
-     - 447.4
-     - 134.7
-
-On the same build the own clock check gives 102.4 ps for the gate pairs at
-SS. The worst setup path runs from cfg_role[1], whose clock pin is reached
-312.3 ps after the ctl_clk edge, to a gate reached 187.0 ps after the next
-core_clk edge, so the early gate clock costs these paths about 125 ps of
-setup and leaves 93.5 ps.
+the ctl tree takes its enable from core_clk. Each clock gate (ICGx8DC) drives
+the BUFx12f leaf buffers of its registers and captures its enable in its own
+latch at its clock pin. That pin sees core_clk earlier than the registers do,
+by the delay of the gate and of a leaf buffer, so the block's own clock check
+finds up to 69.8 ps between a launching ctl_clk register and its gate (at SS,
+run r14, row core_ctl_gate_enable, 60 pairs). The check reports these pairs
+without holding them to the 80 ps skew limit, which applies to crossing
+flops. What matters is the slack of these paths, which sign-off times like
+any other.
 
 If ctl_clk reaches its pin later than core_clk, the offset comes off the setup
 slack of these paths, and if it arrives earlier, off their hold slack. The
-gate enables alone would therefore allow 93.5 ps with ctl_clk late and
-134.7 ps with ctl_clk early. The register crossings are much tighter. On the
-same build their report stage lines give 23.9 ps of core to ctl hold and
-24.8 ps of ctl to core hold, both at FF (17.0 and 33.9 ps in run r11, as
-above). The clock gates therefore add no limit of their own, and the top must
-keep the offset between the core_clk and ctl_clk pins within the crossing
-figures given above.
+crossing lines of the report stage cover every path from one clock to the
+other, the gate enables included, so the limits given above (32.2 ps with
+ctl_clk late and 10.8 ps with ctl_clk early, run r14) already hold for the
+gates. The clock gates therefore add no limit of their own.
 
 Interfaces and port budgets
 ===========================
@@ -300,7 +278,7 @@ The slack inside the block against these budgets tells the top how much room
 the block leaves. Setup is at SS with 5% OCV and hold is the worst of SS, TT
 and FF, in mode func (shift for the scan ports).
 
-.. list-table:: Worst slack at the port registers, in ps (run r11, report stage on the routed block)
+.. list-table:: Worst slack at the port registers, in ps (run r14, report stage on the routed block)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -310,35 +288,35 @@ and FF, in mode func (shift for the scan ports).
      - Hold, inputs (FF)
      - Hold, outputs (FF)
    * - West chain
-     - 264.7
-     - 175.7
-     - 21.1
-     - 30.8
+     - 228.1
+     - 194.0
+     - 30.6
+     - 28.6
    * - East chain
-     - 247.3
-     - 203.3
-     - 26.5
-     - 39.9
+     - 228.3
+     - 212.0
+     - 29.8
+     - 38.1
    * - South readout
-     - 46.0 (s_est_ready)
-     - 205.2
-     - 23.1
-     - 40.4
+     - 63.2 (s_est_ready)
+     - 212.8
+     - 19.5
+     - 41.1
    * - North pilot
-     - 856.7
+     - 890.1
      -
-     - 36.8
+     - 24.4
      -
    * - North control
-     - 491.9
-     - 727.3
-     - 21.6
-     - 38.0
+     - 554.8
+     - 717.5
+     - 19.2
+     - 46.2
    * - Scan
-     - 3,571.0
-     - 3,625.7
-     - 34.4
-     - 57.7
+     - 3,563.8
+     - 3,639.6
+     - 31.7
+     - 25.9
 
 The report stage of the flow (``make pnr_report``) writes these figures for
 every corner into reports/final_func.rpt and final_shift.rpt of the build,
@@ -346,34 +324,34 @@ on the lines that begin with "port slack". The flow repairs hold at the port
 registers to at least 6 ps after routing (20 ps on global route wires), so
 that the top, which times the block from its views, keeps that margin for
 the few ps that its own timing may read worse; the smallest hold slack at a
-port register in run r11 is 21.1 ps.
+port register in run r14 is 19.2 ps.
 
 What each partner must meet follows from these two tables.
 
 * **Neighbour nodes.** Both ends of a chain link are che_node, so what the
   top controls is the wire between the pins and the clock offset between the
-  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 203.3 =
-  320.8 ps after the edge, and a west input may arrive as late as 360 + 264.7
-  = 624.7 ps, so the wire from an east pin to the next node's west pin may
-  take about 300 ps at SS. West outputs leave by 909.09 - 25 - 360 - 175.7 =
-  348.4 ps and east inputs are needed by 360 + 247.3 = 607.3 ps, so the wire
+  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 212.0 =
+  312.1 ps after the edge, and a west input may arrive as late as 360 + 228.1
+  = 588.1 ps, so the wire from an east pin to the next node's west pin may
+  take about 276 ps at SS. West outputs leave by 909.09 - 25 - 360 - 194.0 =
+  330.1 ps and east inputs are needed by 360 + 228.3 = 588.3 ps, so the wire
   back from a west pin to the east pin of the node before may take about
-  258 ps (all from run r11). These figures count the setup uncertainty in
+  258 ps (all from run r14). These figures count the setup uncertainty in
   both blocks and are therefore about 25 ps short. For hold, any offset
   between the core_clk arrivals of two neighbours must stay below the sum of
   the output margin of one and the input margin of the other (at least
-  26.5 + 30.8 ps at FF in run r11).
-* **MIMO detector.** s_est_ready has 46.0 ps of setup slack left inside the
+  29.8 + 28.6 ps at FF in run r14).
+* **MIMO detector.** s_est_ready has 63.2 ps of setup slack left inside the
   block, so the detector must drive it to the pin within the 450 ps input
   budget with little to spare. The outputs leave their pins by
-  909.09 - 25 - 450 - 205.2 = 228.9 ps after the edge. The detector's own hold
-  requirement must fit within the 40.4 ps output margin.
+  909.09 - 25 - 450 - 212.8 = 221.3 ps after the edge. The detector's own hold
+  requirement must fit within the 41.1 ps output margin.
 * **Front end.** pil_* must reach the pins within 815 ps of the rx_clk edge
-  at the block's port registers and must not change more than 36.8 ps before
+  at the block's port registers and must not change more than 24.4 ps before
   it. The front end's launching flops and the block therefore need the same
   rx_clk arrival, or the difference must come out of these figures.
 * **AXI manager.** Its signals must reach the pins within 820 ps of the
-  ctl_clk edge and must not change more than 21.6 ps before it, and it must
+  ctl_clk edge and must not change more than 19.2 ps before it, and it must
   capture the block's outputs within the 820 ps output budget.
 
 The chain is level-based and needs no start-up order between nodes. A head
@@ -486,17 +464,18 @@ from the routed database, and ``make hold_view`` adds the hold report once
    * - View
      - Run
    * - GDS, abstract, Liberty, netlist, SPEF, constraints
-     - run r11's routed database after its ECO stage, which ended in SIGNOFF
-       PASS (setup +16.1 ps at SS, hold +6.3 ps, no pin over the slew limit)
+     - run r14's routed database, which its ECO stage passed through with no
+       cell changed, and which ended in SIGNOFF PASS (setup +2.6 ps at SS,
+       hold +0.1 ps, no pin over the slew limit)
    * - Hold report
-     - run r11: 1.84% of standard-cell area (3,272 cells, 333.94 um2) in every
+     - run r14: 1.54% of standard-cell area (2,659 cells, 271.38 um2) in every
        mode and corner, under the 8% limit, every class within its plan share
 
 The view check (``make check_views``) compares the LEF with the database and
 each Liberty's setup, hold and clock-to-output arcs with timing of the routed
-block, within 1 ps or 1%. On run r11 every arc met that tolerance; the largest
-difference is the clock-to-output of w_link_up at FF, 2.92 ps (view 366.71 ps,
-block 369.63 ps). The port drives some of its own wire, which the Liberty
+block, within 1 ps or 1%. On run r14 every arc met that tolerance; the largest
+difference is the clock-to-output of w_link_up at FF, 3.05 ps (view 369.63 ps,
+block 372.68 ps, 0.82%). The port drives some of its own wire, which the Liberty
 table takes as a lumped load. On run r09 the same arc missed the tolerance by
 0.02 ps, which is the failure that the check was seen to give. The hand-off
 SDC of each mode is written out resolved and reads in a plain OpenSTA session
@@ -505,12 +484,11 @@ without a warning, with the same worst paths as the block's own report stage.
 What was not checked
 ====================
 
-* scan_clk's insertion at SS is 4.2 ps over the specification's 350 ps
-  (run r11, the block's own clock check). Sign-off times every path with the
-  built tree, so this touches only the top's balancing of scan_clk.
-* Hold inside the block carries no margin beyond sign-off's (worst +6.3 ps);
-  the tool notes on closing record hold 4 to 6 ps worse when a top is timed
-  flat, so a flat top timing should be run before tape-out.
+* Hold inside the block carries no margin beyond sign-off's (worst +0.1 ps at
+  FF in run r14), and the tool notes on closing record hold 4 to 6 ps worse
+  when a top is timed flat. A top timed flat is therefore likely to find hold
+  paths inside the block to repair, and a flat top timing must be run before
+  tape-out.
 * The abstract was not tried in a top placement, and the GDS holds no SRAM
   layout.
 * The wire budgets between nodes above are derived from the block's slacks,
