@@ -240,6 +240,16 @@ Own checks
    CHECK PASS Gray pointer skew within 400.0 ps (65.1 ps)
    CHECK PASS SLVT on 8.45% of cells, limit 28%
    CHECK PASS utilization 55.54%, floorplan target 56% +/- 1
+   clock_to_output  core_clk  548  3.045  w_link_up fall (view 369.63, block 372.68) at FF
+   CHECK PASS LEF and Liberty at SS, TT, FF match the routed block within 1 ps or 1%
+   CHECK PASS hand-off SDC of func and shift read without a warning, same worst paths as the report stage
+   reference 220eaf6:views/che_node.lef: SIZE 267.732 BY 179.28, 629 pins, 653 shapes
+   CHECK PASS footprint: outline and every pin's direction, use, layer and shapes equal
+   CHECK PASS no V1 cut pair under 23 nm corner to corner
+
+``make signoff`` exited 0: the sign-off and every own check passed. The
+abstract LEF is byte for byte release 1.0's, so the footprint diff of the PIN
+sections is empty.
 
 The clock check passes for the first time since the scan port buffer came
 in (r11: scan_clk 354.2 ps), so its row leaves signoff/pending. The figures
