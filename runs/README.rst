@@ -179,3 +179,13 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,906
      - r14_closing.rst
+   * - r15
+     - 5d02ece
+     - second clean build: fresh clone at another path, on another machine, empty build folder and HOME, one make signoff (SIGNOFF PASS, rebuilt passing, every r14 figure repeated) and own checks (all pass); then signoff run --release (SIGNOFF PASS, 30 passed)
+     - +2.6 routed, extracted
+     - 0
+     - +0.14 at FF
+     - 0
+     - 0
+     - 14,906
+     - r15_release.rst
