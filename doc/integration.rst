@@ -10,9 +10,10 @@ These notes give the owner of the chip top what is needed to place, power,
 clock and time the block. What happens at the ports cycle by cycle is in
 *che_node interfaces*, and the reasons behind the sizes are in *che_node plan*.
 
-The block is signed off on run r14's build. Release 1.1 is not made yet,
-because a second build from a clean checkout has not yet repeated run r14's
-figures. Every figure below names the run that made it (the runs table of the
+These notes describe release 1.1. Its figures come from run r14, the
+closing run whose views the release carries. Run r15, a second build from a
+clean checkout on another machine, repeated each of them, and the release's
+sign-off ran on r15's build. Every figure below names the run that made it (the runs table of the
 repository gives the commit). A later run will replace them, so they are kept
 in a few tables, and the text derives from those.
 
@@ -381,8 +382,8 @@ Modes and scan
 
 The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. Every
 scan_in enters through a port buffer, and every scan_out leaves through an AND
-with scan_mode. The chains hold 20,197 scan flops and 11 lockup latches, 1,262
-to 1,263 flops a chain, stitched by location (run r08). Only the ten flops of
+with scan_mode. The chains hold 20,197 scan flops and 12 lockup latches
+(DLLx1), 1,262 to 1,263 flops a chain, stitched by location (run r15). Only the ten flops of
 the reset synchronizers are left out of scan. scan_mode is static within a
 test, and scan_en and the scan data are timed against scan_clk at 200 MHz. The
 tester holds the functional inputs steady during shift. The scan shift
