@@ -34,10 +34,20 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
-# The port registers keep 6 ps of hold for the chip, which times the block
-# from its views: the sign-off tool's notes on closing (asap7, at 20,000
-# cells and more) record hold 4 to 6 ps worse at a top than in the block.
-set ::che_port_hold_margin 6
+# Hold is repaired here to 10 ps inside the block and 22 ps at the port
+# registers (10 ps plus the port margin of 12 ps).
+# Inside the block the chip needs 6 ps: the sign-off tool's notes on closing
+# (asap7, at 20,000 cells and more) record hold 4 to 6 ps worse in a top timed
+# flat than in the block alone. The other 4 ps cover the detailed route that
+# follows any repair, which routes every signal net again from its guides.
+# The repair before routing cannot give this margin: on run r15 the 50 worst
+# hold endpoints at FF lost 16.0 ps on average (20.5 ps at most) from their
+# global-route estimate to extraction, mostly as clock skew on the long trunk
+# nets, whose sinks the estimate times within 4 ps of their extracted
+# arrivals, in either direction, while 50 endpoints at random lost 0.7 ps.
+# The port registers keep what release 1.1 measured (19.2 ps) with 2.8 ps to
+# spare.
+set ::che_port_hold_margin 12
 read_sdc $root/constraints/$mode.sdc
 set_max_fanout 40 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -99,9 +109,9 @@ if {$mode eq "func"} {
 }
 
 # The wires are extracted with the rules that sign-off reads (run r09: hold
-# -1.41 ps at FF here and in sign-off), so inside the block the repair is to
-# 0; the port registers keep 6 ps through the port margin above.
-set hold_margin 0
+# -1.41 ps at FF here and in sign-off), so the margin above is what sign-off
+# finds, less what the second detailed route changes.
+set hold_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

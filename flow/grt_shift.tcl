@@ -15,8 +15,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 
 source $root/flow/grt_layers.tcl
-pin_access
-global_route -verbose
+# The global route of flow/grt.tcl, on which its setup and hold repair were
+# made, is read back from the database's guides, and the shift repair
+# continues it incrementally. Release 1.1 routed the block again from scratch
+# here: on run r15's databases the worst func setup at SS then fell from
+# +12.91 ps on the route that the func repair saw to -0.41 ps on the route
+# that the detailed router was given, and sign-off read +2.62 ps. Continuing
+# the stored route, the same shift repair left the func route as it was.
 estimate_parasitics -global_routing
 report_worst_slack -min
 report_tns
