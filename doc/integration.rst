@@ -482,6 +482,19 @@ table takes as a lumped load. On run r09 the same arc missed the tolerance by
 SDC of each mode is written out resolved and reads in a plain OpenSTA session
 without a warning, with the same worst paths as the block's own report stage.
 
+Shift timing behind the clock gates
+===================================
+
+With scan_en held at 1 on its port, as the shift constraints have it,
+OpenSTA disables the rising clock arc of the kit's clock gates, so the
+flow's own shift sessions move the constant to the scan flops' SE pins. The
+sign-off run times those registers in shift as it stands. On run r15 it
+clocked all 16,536 registers behind the 248 gates by scan_clk at every
+corner, and timed 33,065 hold endpoints on them, 16,529 of them SI pins.
+Its worst shift hold path at FF runs from ls_data[242] to
+u_bank_arbiter.queue_data[1][114], both behind gates, with the clock edge
+through both.
+
 What was not checked
 ====================
 
@@ -497,10 +510,5 @@ What was not checked
 * The offset allowed between the core_clk and ctl_clk pins is derived from
   the block's crossing slacks, not timed with a top's clock tree.
 * Capture cycles in test were not constrained or timed.
-* With scan_en held at 1 on its port, as the shift constraints have it,
-  OpenSTA disables the rising clock arc of the kit's clock gates, and no flop
-  behind a gate is timed in shift. The hold report works around this for its
-  own classes. Whether the shift timing of the sign-off run covers those
-  flops was not checked.
 * Timing through the SRAMs rests on typical-only models with a 10% derate,
   and the IR drop on estimated SRAM power, so both are estimates.

@@ -1,0 +1,261 @@
+r16: hold margin for a flat top, and shift timing of gated registers
+====================================================================
+
+Release 1.1 ended with hold at +0.14 ps at FF and setup at +2.6 ps at SS.
+A chip that times the eight nodes flat reads hold inside a block 4 to 6 ps
+worse than the block alone (the sign-off tool's notes on closing, asap7 at
+20,000 cells and more), so 1.1 would hand the top a set of hold paths to
+repair. This record first reads where the slack went on run r15's block,
+then gives the fix and the closing run r16 that carries it.
+
+Where the slack went (run r15)
+------------------------------
+
+We read run r15's build with the hold study (flow/analysis, whose README
+says how each table is made). Its tables came from
+``flow/analysis/run.sh`` on r15's build folder and sign-off folder, at
+commit 13ae85a's scripts; the database and reports are r15's.
+
+Hold on extracted wires, from sign-off's own endpoint slacks, with the
+endpoints under 6 ps counted by the hold report's classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Endpoints
+     - Worst (ps)
+     - core_ctl
+     - sram
+     - scan
+     - other
+     - Under 6 ps
+   * - func
+     - SS / TT / FF
+     - 42,115
+     - 28.45 / 13.90 / 0.14
+     - 0 / 0 / 0
+     - 0 / 0 / 2
+     - 0 / 0 / 0
+     - 0 / 0 / 40
+     - 0 / 0 / 42
+   * - shift
+     - SS / TT / FF
+     - 42,143
+     - 28.45 / 13.90 / 0.14
+     - 0 / 0 / 0
+     - 0 / 0 / 2
+     - 0 / 0 / 0
+     - 0 / 0 / 40
+     - 0 / 0 / 42
+
+Only FF has endpoints under 6 ps. In shift, sign-off also times the D pins,
+so the same 42 endpoints appear in both modes. The scan shift endpoints (SI)
+start at 7.84 ps. The spread at FF is narrow at the bottom and wide above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, FF
+     - < 6 ps
+     - < 8
+     - < 10
+     - < 12
+     - < 14
+     - < 16
+     - < 20
+   * - func
+     - 42
+     - 66
+     - 102
+     - 144
+     - 350
+     - 5,071
+     - 14,142
+   * - shift
+     - 42
+     - 66
+     - 102
+     - 142
+     - 341
+     - 5,059
+     - 14,140
+
+The 20 worst at FF are the same in both modes. Sixteen of them run from the
+ls_data registers to u_bank_arbiter.queue_data[1][*] (0.14 to 4.13 ps). The
+others are u_fft_engine.inverse_op[7] to forward_op[7] (2.47 ps),
+u_ingress_corr.s3_re[1][14] to ls_data[235] (2.58 ps) and
+u_power_sums.tap_sum[2190] to tap_sum[2958] (2.68 ps).
+
+Shift timing of gated registers
+-------------------------------
+
+16,536 of the 20,226 registers sit behind the 248 clock gates. In every
+mode and corner, sign-off clocks all of them and gives each a clock arrival,
+and it times 33,061 hold endpoints on them in func and 33,065 in shift,
+16,529 of them SI pins. The func and shift endpoint counts are 42,115 and
+42,143 for hold, and 42,137 and 42,153 for setup. The worst shift hold path
+in sign-off's report at FF is between two gated registers, with the
+scan_clk edge through both gates::
+
+   Startpoint: ls_data[242]$_SDFFCE_PN1P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: u_bank_arbiter.queue_data[1][114]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
+   ...
+        0.0109    0.1558 ^ _196638__copy_6/GCLK (ICGx8DC_ASAP7_75t_SL)
+        0.0098    0.1656 ^ _196638__copy_6_leaf_2/Y (BUFx12f_ASAP7_75t_SL)
+        0.0008    0.1664 ^ ls_data[242]$_SDFFCE_PN1P_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+        0.0238    0.2000 ^ _196584__copy_1/GCLK (ICGx8DC_ASAP7_75t_SL)
+        0.0172    0.2172 ^ _196584__copy_1_leaf_6/Y (BUFx12f_ASAP7_75t_SL)
+        0.0029    0.2201 ^ u_bank_arbiter.queue_data[1][114]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                        0.0001   slack (MET)
+
+A gated SI endpoint of median slack, u_power_sums.cross2[3][5] from
+low_square2[3][15] behind gate _196632__copy_2, has 17.89 ps of shift hold
+at FF in sign-off's endpoint slacks, with its clock at 200.4 ps. So
+sign-off's shift timing covers the registers behind clock gates, and the
+integration notes now say so.
+
+The loss from global route to extraction
+----------------------------------------
+
+We timed the sampled endpoints in three states, each in a session of its
+own with one corner: A, the global route that flow/grt.tcl repaired on
+(5_1_grt.odb); B, the route that the detailed router was given after the
+shift repair (5_1b_grt_shift.odb); and the extracted block. A and B are
+timed from the guides that the databases store, as the flow times them.
+Worst slack in each state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - A, after flow/grt.tcl
+     - +12.91
+     - +14.00
+   * - B, after flow/grt_shift.tcl
+     - -0.41
+     - +13.44
+   * - extracted
+     - +2.62
+     - +0.14
+
+Setup was lost in the shift session. flow/grt_shift.tcl routed the block
+again from scratch before its hold repair, and the func setup repair of
+flow/grt.tcl had been made on the other route. Setup then gained 3 ps from
+B to extraction.
+
+Hold was lost from B to extraction. Mean change of the samples from B to
+the extracted block at FF (ps; a negative launch or data change and a
+positive capture change cost hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Slack B to ext
+     - Launch clock
+     - Capture clock
+     - Data path
+     - of it clock to Q
+     - Margin, CRPR
+   * - func, 50 worst
+     - 20.31 to 4.32 (-16.0, worst -20.5)
+     - -7.09
+     - +2.75
+     - -6.40
+     - -3.94
+     - -0.02, -0.23
+   * - func, 50 at random
+     - 17.52 to 16.83 (-0.7)
+     - -1.91
+     - -2.45
+     - -1.12
+     - -1.04
+     - -0.27, +0.38
+   * - shift SI, 50 worst
+     - 15.18 to 12.65 (-2.5, worst -9.6)
+     - -4.05
+     - -3.31
+     - -1.45
+     - -1.36
+     - +0.03, +0.32
+   * - shift SI, 50 at random
+     - 17.58 to 16.96 (-0.6)
+     - -2.79
+     - -3.46
+     - -1.00
+     - -0.95
+     - -0.26, +0.55
+
+Most endpoints lose under a picosecond. The worst ones lose 16 ps, and
+10 ps of that is skew: their launch clock arrives 7 ps earlier and their
+capture clock 3 ps later than the estimate said. The worst endpoint shows
+where. Both its clocks leave core_clk_top_1 on the same trunk net
+(core_clk_top_1_net, 319 um in the global route, 310 um routed). The
+estimate put that net's two sinks 0.6 ps apart; extracted, they are 7.6 ps
+apart, the launch side 3.9 ps earlier and the capture side 3.7 ps later::
+
+   wire core_clk_top_23/A   (launch)    estimate 20.71 ps, extracted 16.83 ps
+   wire core_clk_top_2/A    (capture)   estimate 20.07 ps, extracted 23.78 ps
+   wire core_clk_top_1/A    (both)      estimate 14.69 ps, extracted 19.10 ps
+
+An error that changes sign between two sinks of one net is not a
+per-length factor. It comes from the RC tree that the estimate builds from
+the global route's gcell segments, which branches in other places than the
+routed net.
+
+Of the three causes that could be suspected:
+
+* Clock wire model. ``set_wire_rc -clock -layer M5`` does not act here. It
+  serves the placement estimates of the tree and repair stages, and with
+  ``-global_routing`` every net, the clock nets too, is estimated from its
+  global-route segments with the platform's layer values.
+* Layer RC. Fitted to the routed lengths, the extracted capacitance is
+  below the platform's layer values on M2 (0.83 of it) and M4 (0.87), and
+  above on M5 (1.08) and M7 (1.29). Resistance is below on M2 (0.64), M3
+  (0.86) and M4 (0.89). Over all signal wires the capacitance is 4% lower,
+  and on the clock nets 10% lower, which is why clock to Q and the cells
+  come out faster. This moves every path a little and the random samples
+  by under a picosecond.
+* Detours. There are none to speak of. The routed nets are shorter than
+  their global routes: the clock nets on the worst paths 7,878 um against
+  9,741 um, and their data nets 955 um against 1,145 um.
+
+For the 20 worst setup endpoints, B to extraction gained 14.2 ps on average
+(the data path 18.2 ps faster, 17.4 ps of it in cells, since the routed
+data nets are 228 um long on average against 291 um), and lost 3.7 ps of
+skew (launch 5.4 ps earlier, capture 9.1 ps earlier). From A to B these
+endpoints lost 3.9 ps on average and up to 16.9 ps.
+
+So there are two causes: the shift session's new global route, which costs
+setup, and the estimate's errors on the long clock trunk nets, which cost
+hold at a few dozen endpoints. A better per-layer RC would not remove the
+second, and a larger hold margin at global route would buy it with buffers
+at thousands of endpoints (5,071 endpoints lie under 16 ps at FF).
+
+The fix
+-------
+
+* flow/grt_shift.tcl no longer routes the block again. It reads the route of
+  flow/grt.tcl back from the database's guides and continues it
+  incrementally. In a trial session on r15's 5_1_grt.odb (at 4 threads),
+  this left the func route as it was (setup +12.91 ps at SS and hold
+  +14.00 ps at FF on its output, timed from the guides) and needed 16 shift
+  hold buffers instead of r15's 79.
+* The ECO on extracted wires repairs hold to 10 ps inside the block, and to
+  22 ps at the port registers (a port margin of 12 ps on top). Of the 10 ps,
+  6 ps are for the flat top and 4 ps cover the detailed route that follows
+  any ECO, which routes every signal net again from its guides.
+* The SDC keeps the 8 ps hold uncertainty, and the hand-off constraints are
+  unchanged.
+
+Closing run
+-----------
+
+Run r16 is ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8`` at commit
+13ae85a, in a new work tree with an empty build folder and an empty HOME,
+started at 16:10.
