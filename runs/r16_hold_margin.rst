@@ -253,6 +253,41 @@ The fix
 * The SDC keeps the 8 ps hold uncertainty, and the hand-off constraints are
   unchanged.
 
+Trial of the ECO margin
+-----------------------
+
+Before the closing run we tried the new ECO on r15's routed block (trial
+r16t: flow/eco.tcl and flow/eco_route.tcl of 13ae85a, 6 threads, outside
+make). The func session found 116 endpoints under 10 ps and placed 48 hold
+buffers, and the shift session 4. The ECO route took 37 min with a peak of
+19.6 GB. Timed on the new extraction with one corner a session (our own
+session with the hold report's loading, not sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - trial r16t
+   * - hold at FF, func (shift)
+     - +0.14 ps (+0.14 ps)
+     - +6.87 ps (+7.90 ps)
+   * - hold endpoints at FF under 6 / 8 / 10 ps, func
+     - 42 / 66 / 102
+     - 0 / 6 / 27
+   * - setup at SS
+     - +2.62 ps
+     - +5.20 ps
+   * - hold at TT, func
+     - +13.90 ps
+     - +19.34 ps
+
+The second detailed route took 3.2 ps from the repaired 10.04 ps. The worst
+endpoints afterwards are u_pilot.port_wr_data[*] (6.87 to 8.50 ps), which
+were over 10 ps before the ECO and were not edited by it. So the 4 ps that
+the ECO keeps for its own route were enough on this block, with 0.9 ps to
+spare.
+
 Closing run
 -----------
 
