@@ -58,6 +58,30 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Shift repairs hold only on the scan paths: SI pins, lockup latches and scan
+# outputs. The functional D pins and the SRAM pins are repaired in func, where
+# setup is timed. In run r16 the shift session put a hold buffer (HB4xp67) on
+# input s_est_ready, whose func path had 50.9 ps of setup at SS, and left it
+# at -38.4 ps. These exceptions stay in this session and are not handed over.
+if {$mode eq "shift"} {
+  set functional_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend functional_pins $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend functional_pins $pin
+    }
+  }
+  if {[llength $functional_pins] == 0} {
+    error "no functional D or SRAM input pin found"
+  }
+  set_false_path -hold -to $functional_pins
+  puts "hold repair in shift leaves out [llength $functional_pins] functional pins"
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
