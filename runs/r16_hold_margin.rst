@@ -288,9 +288,54 @@ were over 10 ps before the ECO and were not edited by it. So the 4 ps that
 the ECO keeps for its own route were enough on this block, with 0.9 ps to
 spare.
 
-Closing run
------------
+Closing run r16 (attempt 1)
+---------------------------
 
-Run r16 is ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8`` at commit
+Run r16 was ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8`` at commit
 13ae85a, in a new work tree with an empty build folder and an empty HOME,
-started at 16:10.
+started at 16:10. Up to the global route it repeated r15 (the same repair
+counts, setup +12.91 ps and hold +14.00 ps, 954,445 um). The shift stage,
+now on the stored route, placed 16 hold buffers and left func as it was.
+The detailed route took 22 min 28 s with a peak of 19.2 GB and ended clean
+(markers 29,420, 3,646, 2,202, 80, 6, 6, 0; 749,973 um).
+
+On the extracted route, before any ECO, setup at SS was +16.76 ps and hold
++5.15 ps (the ECO session's own timing, three corners). The ECO's func
+session found 47 endpoints under 10 ps and placed 12 hold buffers (41 cells
+added or resized), the shift session 4. The ECO route took 25 min 31 s
+(peak 19.5 GB) and ended clean.
+
+Our own timing of r16's final block (one corner a session) gave hold
++9.17 ps at FF in func and +9.48 ps in shift, with no endpoint under 8 ps,
+but setup at SS of -38.44 ps on u_est_readout.arrival_antenna[1] and four
+more u_est_readout registers. The path starts at input s_est_ready, and the
+shift session had put a hold buffer on it::
+
+   before the ECO (5_2_route)            after the ECO (final)
+   s_est_ready (in)        735.85        s_est_ready (in)            736.98
+                                         hold23081/Y (HB4xp67)       819.82
+   input305/Y (BUFx2)      771.70        input305/Y (BUFx2)          861.59
+   ...                                   ...
+   slack                   +50.88        slack                       -38.44
+
+In shift this path has 875 ps of setup, so the shift session, which cannot
+see func setup, repaired its shift hold to the new 22 ps port margin at the
+cost of 82.9 ps at SS in func. The first attempt at the hold target
+therefore broke setup, and r16 is not signed off.
+
+The fix (commit 76a3a29) confines the shift session's hold repair to the
+scan paths (SI pins, lockup latches and scan outputs) with a hold false
+path to every functional D pin and SRAM input that exists in that session
+only. The functional pins are repaired by the func session, which times
+setup while it does.
+
+Run r17 (attempt 2)
+-------------------
+
+Run r17 continues r16's build from its detailed route: r16's build folder
+was copied, without its checks and sign-off folders, to a new folder under a
+work tree at 76a3a29, and ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``
+ran there with an empty HOME from 18:26. The stamps key on content, so only
+the ECO and the stages after it ran again. r17 therefore spans two commits
+(13ae85a up to the detailed route, 76a3a29 from the ECO on), and a single
+run of 76a3a29 from an empty build folder is still to be made.
