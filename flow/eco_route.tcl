@@ -58,6 +58,13 @@ foreach net $signal_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The keep-out of flow/drt.tcl. Run r16's ECO route, made without it, left
+# one V1.S.2 marker beside a clock gate (u_fft_engine.u_datapath_gate.u_icg_copy_18).
+source $root/flow/v1_keepout.tcl
+set obstructions [v1_keepout_add $block]
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 check_antennas -report_file $reports/eco_antenna.rpt
 write_db $results/5_4_eco.odb

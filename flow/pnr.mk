@@ -36,7 +36,7 @@ $(eval $(call pnr_stage,drt,$(CHE_RESULTS)/5_1b_grt_shift.odb,drt,,,$(CHE_RESULT
 # route of those nets in a fresh session.
 $(eval $(call pnr_stage,eco_func,$(CHE_RESULTS)/5_2_route.odb,eco,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/5_3_eco_func.odb))
 $(eval $(call pnr_stage,eco_shift,$(CHE_RESULTS)/5_3_eco_func.odb,eco,$(CHE_MODE_SDC),CHE_MODE=shift,$(CHE_RESULTS)/5_3_eco_shift.odb))
-$(eval $(call pnr_stage,eco_route,$(CHE_RESULTS)/5_3_eco_shift.odb,eco_route,,,$(CHE_RESULTS)/5_4_eco.odb))
+$(eval $(call pnr_stage,eco_route,$(CHE_RESULTS)/5_3_eco_shift.odb,eco_route,$(CHE_ROOT)/flow/v1_keepout.tcl,,$(CHE_RESULTS)/5_4_eco.odb))
 $(eval $(call pnr_stage,finish,$(CHE_RESULTS)/5_4_eco.odb,finish,,,$(CHE_FINAL)/che_node.spef))
 
 # The database, DEF and netlist are written before the SPEF, in the same session.
