@@ -320,10 +320,27 @@ shift session had put a hold buffer on it::
 
 In shift this path has 875 ps of setup, so the shift session, which cannot
 see func setup, repaired its shift hold to the new 22 ps port margin at the
-cost of 82.9 ps at SS in func. The first attempt at the hold target
-therefore broke setup, and r16 is not signed off.
+cost of 82.9 ps at SS in func. r16's sign-off agreed, and found a second
+fault::
 
-The fix (commit 76a3a29) confines the shift session's hold repair to the
+   FAIL  drc          3 of 4 items passed, 1086 s
+         fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances [...] : 23nm' at (133.38, 37.63) in che_node; stock blocks have none
+   FAIL  slack        41 of 42 items passed, 1572 s
+         fail setup/func/SS: -0.042178 ns (at least 0), s_est_ready to u_est_readout.arrival_antenna[1]$_SDFFE_PP0P_/D; 22 of 41813 endpoints miss, by 0.4606 ns in all
+
+Every other check that had reported by then passed, rebuilt and lock
+included. We stopped r16 after these lines to free the cores for r17, so its
+remaining checks, its verdict line and the own checks did not run. The V1
+marker lies beside the clock gate u_fft_engine.u_datapath_gate.u_icg_copy_18:
+the ECO route was the first since release 1.1 to change cells, and it lacked
+the V1 keep-out around the clock gates' cuts that flow/drt.tcl applies. The
+first attempt at the hold target therefore broke setup, and r16 is not
+signed off.
+
+Two fixes followed. Commit 54eafa8 gives the ECO route the same keep-out,
+as a proc in flow/v1_keepout.tcl; flow/drt.tcl keeps its own copy until the
+next full build, so that r17 did not have to route the block again. Commit
+76a3a29 confines the shift session's hold repair to the
 scan paths (SI pins, lockup latches and scan outputs) with a hold false
 path to every functional D pin and SRAM input that exists in that session
 only. The functional pins are repaired by the func session, which times
@@ -334,8 +351,12 @@ Run r17 (attempt 2)
 
 Run r17 continues r16's build from its detailed route: r16's build folder
 was copied, without its checks and sign-off folders, to a new folder under a
-work tree at 76a3a29, and ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``
-ran there with an empty HOME from 18:26. The stamps key on content, so only
-the ECO and the stages after it ran again. r17 therefore spans two commits
-(13ae85a up to the detailed route, 76a3a29 from the ECO on), and a single
-run of 76a3a29 from an empty build folder is still to be made.
+work tree, and ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8`` ran there
+with an empty HOME. The stamps key on content, so only the ECO and the
+stages after it ran again. It started at 18:26 on 76a3a29 and was stopped in
+its ECO route when the V1 fault was found, then started again at 18:49 on
+54eafa8, which reran the ECO route and everything after it (the ECO
+sessions' databases were 76a3a29's, whose ECO script 54eafa8 does not
+change). r17 therefore spans two flows (13ae85a up to the detailed route,
+54eafa8 from the ECO on), and a single run of one commit from an empty
+build folder is still to be made.
