@@ -189,3 +189,23 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,906
      - r15_release.rst
+   * - r16t
+     - 13ae85a (ECO only)
+     - trial: the new ECO (hold to 10 ps inside, 22 ps at port registers) on r15's routed block, outside make; 52 hold buffers, second route 37 min; own timing only
+     - +5.2 routed, extracted
+     - 0
+     - +6.87 at FF
+     - 0
+     - not run
+     - 14,906
+     - r16_hold_margin.rst
+   * - r16
+     - 13ae85a
+     - from an empty build folder to GDS; sign-off stopped after its slack check (FAIL: drc, one V1.S.2 marker from the ECO route; slack, setup broken by a shift-session hold buffer)
+     - -42.2 routed, extracted
+     - 0.46
+     - +9.17 at FF
+     - 0
+     - 1 (V1.S.2)
+     - 14,906
+     - r16_hold_margin.rst
