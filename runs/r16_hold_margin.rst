@@ -360,3 +360,56 @@ sessions' databases were 76a3a29's, whose ECO script 54eafa8 does not
 change). r17 therefore spans two flows (13ae85a up to the detailed route,
 54eafa8 from the ECO on), and a single run of one commit from an empty
 build folder is still to be made.
+
+The ECO's func session was r16's (47 endpoints under 10 ps, 12 hold
+buffers, setup +16.76 ps on the extracted route). The shift session left
+21,358 functional pins out of its repair and placed one hold buffer, on a
+scan path. The ECO route applied 4,712 V1 keep-outs, took 22 min 24 s with a
+peak of 19.3 GB, and ended clean (markers 29,607, 3,393, 2,289, 81, 10, 10,
+0; 750,048 um).
+
+The sign-off ended in SIGNOFF PASS with 29 checks passed, lock, rebuilt,
+drc and slack included::
+
+   PASS  drc          3 of 3 items passed, 523 s
+   PASS  slack        42 of 42 items passed, 1324 s
+   SIGNOFF PASS che_node: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: [...] cell_area_um2=17645 wire_length_um=7.5005e+05 power_mw=82.733 [...] setup_slack_ns=0.018771 hold_slack_ns=0.00934 [...]
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15 (release 1.1)
+     - r17
+   * - setup at SS, sign-off
+     - +2.615 ps
+     - +18.771 ps
+   * - hold, sign-off (worst over corners and modes)
+     - +0.144 ps
+     - +9.34 ps
+   * - hold at FF, func and shift, own timing
+     - +0.14 ps, +0.14 ps
+     - +9.34 ps, +9.34 ps
+   * - hold endpoints at FF under 6 / 8 / 10 ps, func, own timing
+     - 42 / 66 / 102
+     - 0 / 0 / 6
+   * - hold buffers: global route, shift stage, ECO
+     - 901 + 17 + 79, none
+     - 901 + 17 + 16, 12 + 1
+   * - power at TT, sign-off
+     - 82.723 mW
+     - 82.733 mW
+   * - cell area, wire
+     - 17,647 um2, 749,317 um
+     - 17,645 um2, 750,050 um
+   * - detailed route, time and peak
+     - 36 min 30 s, 19.7 GB (one route)
+     - 22 min 28 s, 19.2 GB, then the ECO route 22 min 24 s, 19.3 GB
+
+The global-route repair counts are r16's log figures, which repeat r15's up
+to the shift stage. Own timing is our session with one corner loaded and the
+hold report's shift loading, on r15's and r17's final databases.
