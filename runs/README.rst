@@ -209,3 +209,13 @@ synthesis. A record of each run that decided something is beside this file.
      - 1 (V1.S.2)
      - 14,906
      - r16_hold_margin.rst
+   * - r17
+     - 13ae85a to the detailed route, 54eafa8 from the ECO on
+     - r16's build continued from its detailed route: ECO with the shift repair on scan paths only and the ECO route with the V1 keep-out, GDS, whole sign-off run with --record (SIGNOFF PASS, 29 passed) and own checks
+     - +18.8 routed, extracted
+     - 0
+     - +9.34 at FF
+     - 0
+     - 0
+     - 14,906
+     - r16_hold_margin.rst

@@ -400,9 +400,18 @@ Before and after
    * - hold buffers: global route, shift stage, ECO
      - 901 + 17 + 79, none
      - 901 + 17 + 16, 12 + 1
+   * - hold endpoints under 6 ps by class, every mode and corner, sign-off
+     - 42 at FF in each mode (sram 2, other 40)
+     - none in any class (worst 9.34 ps at FF, 19.05 at TT, 34.67 at SS)
+   * - port registers under 19.2 ps of hold, sign-off
+     - 1 (func), 2 (shift)
+     - none
    * - power at TT, sign-off
      - 82.723 mW
      - 82.733 mW
+   * - clock network power at TT, workload (make clock_power)
+     - 11.88 mW
+     - 11.89 mW
    * - cell area, wire
      - 17,647 um2, 749,317 um
      - 17,645 um2, 750,050 um
@@ -410,6 +419,7 @@ Before and after
      - 36 min 30 s, 19.7 GB (one route)
      - 22 min 28 s, 19.2 GB, then the ECO route 22 min 24 s, 19.3 GB
 
-The global-route repair counts are r16's log figures, which repeat r15's up
+The class counts come from ``study.py endpoints`` on r17's sign-off
+folder. The global-route repair counts are r16's log figures, which repeat r15's up
 to the shift stage. Own timing is our session with one corner loaded and the
 hold report's shift loading, on r15's and r17's final databases.
