@@ -377,8 +377,7 @@ drc and slack included::
    figures: [...] cell_area_um2=17645 wire_length_um=7.5005e+05 power_mw=82.733 [...] setup_slack_ns=0.018771 hold_slack_ns=0.00934 [...]
 
 The layout picture of r17's final database (``make snapshot`` with the
-clock nets' wires) differs from r15's only by the ECO's 13 hold buffers and
-the rerouted wires:
+clock nets' wires):
 
 .. image:: img/r17_clock.png
    :width: 480
