@@ -429,3 +429,29 @@ The class counts come from ``study.py endpoints`` on r17's sign-off
 folder. The global-route repair counts are r16's log figures, which repeat r15's up
 to the shift stage. Own timing is our session with one corner loaded and the
 hold report's shift loading, on r15's and r17's final databases.
+
+Own checks of r17
+-----------------
+
+``make -k checks`` on r17's routed database, in the same invocation (the
+views, SDC views, footprint and V1 checks had not ended when this was
+written):
+
+.. code-block:: text
+
+   SCAN PASS 16 chains, 22283 bits checked over 2654 cycles
+   SCAN FAIL 700 of 22283 bits wrong            (the broken-chain copy, as it must)
+   FOURSTATE PASS
+   CHECK PASS hold repair under the limit in every mode and corner   (1.53%, 2,638 cells, 269.23 um2)
+   CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps   (skew 53.9 ps, insertion 323.7 ps)
+   CHECK PASS Gray pointer skew within 400.0 ps                      (64.7 ps)
+   CHECK PASS SLVT on 8.45% of cells, limit 28%
+   CHECK PASS utilization 55.54%, floorplan target 56% +/- 1
+
+The hold margin added no area: 2,638 hold cells (269.23 um2) against r15's
+2,659 (271.38 um2), since the shift stage on the stored route needed 16
+buffers instead of 79 and the ECO placed 13. The clock check reads scan_clk
+at 275.4 to 323.7 ps at SS and core_clk at 261.5 to 309.8 ps, about 11 ps
+earlier than r15's reading of a tree that the ECO did not change. We did
+not look into that difference. The core-ctl crossing skew is 27.2 ps at SS
+and 49.5 ps at FF.
