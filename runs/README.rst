@@ -211,7 +211,7 @@ synthesis. A record of each run that decided something is beside this file.
      - r16_hold_margin.rst
    * - r17
      - 13ae85a to the detailed route, 54eafa8 from the ECO on
-     - r16's build continued from its detailed route: ECO with the shift repair on scan paths only and the ECO route with the V1 keep-out, GDS, whole sign-off run with --record (SIGNOFF PASS, 29 passed) and own checks
+     - r16's build continued from its detailed route: ECO with the shift repair on scan paths only and the ECO route with the V1 keep-out, GDS, whole sign-off run with --record (SIGNOFF PASS, 29 passed) and own checks (all pass but the view check, e_stat_data[50] 3.13 ps at FF)
      - +18.8 routed, extracted
      - 0
      - +9.34 at FF

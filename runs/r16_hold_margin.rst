@@ -433,9 +433,9 @@ hold report's shift loading, on r15's and r17's final databases.
 Own checks of r17
 -----------------
 
-``make -k checks`` on r17's routed database, in the same invocation (the
-views, SDC views, footprint and V1 checks had not ended when this was
-written):
+``make -k checks`` on r17's routed database, in the same invocation.
+Every check passed but the view check, so ``make signoff`` ended with exit
+status 2:
 
 .. code-block:: text
 
@@ -447,6 +447,17 @@ written):
    CHECK PASS Gray pointer skew within 400.0 ps                      (64.7 ps)
    CHECK PASS SLVT on 8.45% of cells, limit 28%
    CHECK PASS utilization 55.54%, floorplan target 56% +/- 1
+   CHECK PASS footprint: outline and every pin's direction, use, layer and shapes equal
+   CHECK PASS no V1 cut pair under 23 nm corner to corner
+   MISS     e_stat_data[50]        clock_to_output  core_clk  fall  view    260.05 block    263.18
+   MISS     e_stat_data[50]        clock_to_output  core_clk  rise  view    261.14 block    264.19
+   CHECK FAIL 2 differences between the views and the routed block
+
+The view check's miss is the kind that run r09 had on w_link_up: a port
+that drives part of its own wire, which the Liberty table takes as a lumped
+load. Here it is e_stat_data[50] at FF, 3.13 ps (1.19%) against the 1 ps or
+1% tolerance, on a net that the ECO route made again. It stands in
+signoff/pending and is not yet worked on.
 
 The hold margin added no area: 2,638 hold cells (269.23 um2) against r15's
 2,659 (271.38 um2), since the shift stage on the stored route needed 16
