@@ -1331,6 +1331,21 @@ module che_node_tb;
                      slot_occ[s], east_mem[s][6][47:0], east_mem[s][7][47:0], east_mem[s][0][47:0], other));
   endfunction
 
+  // With the chain idle, each neighbour holds a full set of the node's credits. A head's west
+  // neighbour and a tail's east neighbour may also hold none.
+  task automatic check_idle_credits();
+    logic [31:0] control;
+    int          role;
+    read_register(REG_CTRL, control);
+    role = control[2:1] == 2'd3 ? ROLE_MIDDLE : int'(control[2:1]);
+    if (west_present && u_west.credits != 8 && !(role == ROLE_HEAD && u_west.credits == 0))
+      fail($sformatf("the west neighbour holds %0d credits with the chain idle and ROLE %0d, expected 8",
+                     u_west.credits, role));
+    if (east_present && u_east.credits != 4 && !(role == ROLE_TAIL && u_east.credits == 0))
+      fail($sformatf("the east neighbour holds %0d credits with the chain idle and ROLE %0d, expected 4",
+                     u_east.credits, role));
+  endtask
+
   task automatic check_counters();
     logic [31:0] status;
     logic [31:0] events;
@@ -2012,6 +2027,49 @@ module che_node_tb;
     expected_stray = expected_stray + strays + 1;
   endtask
 
+  // Each neighbour's count of the node's credits, taken as the largest seen since the last clear
+  int west_credits_most = 0;
+  int east_credits_most = 0;
+
+  always @(posedge core_clk) begin
+    if (u_west.credits > west_credits_most)
+      west_credits_most = u_west.credits;
+    if (u_east.credits > east_credits_most)
+      east_credits_most = u_east.credits;
+  end
+
+  task automatic write_role(input int role);
+    write_register(REG_CTRL, 32'h0000_0030 | 32'(role << 1));
+    repeat (100)
+      @(posedge core_clk);
+  endtask
+
+  // We judge the account and not the pulses, because a node may pay a head's or a tail's
+  // credits at link-up and keep them, or pay them at the change to middle.
+  task automatic check_role_credits(input string roles);
+    if (u_west.credits != 8 || u_east.credits != 4 || west_credits_most > 8 || east_credits_most > 4)
+      fail($sformatf("roles %s with the chain idle: the west neighbour holds %0d credits (at most %0d) and the east neighbour %0d (at most %0d), expected never more than the 8 and 4 buffer entries and exactly 8 and 4 at a middle node",
+                     roles, u_west.credits, west_credits_most, u_east.credits, east_credits_most));
+    else
+      note($sformatf("roles %s: the neighbours hold 8 and 4 credits", roles));
+    west_credits_most = u_west.credits;
+    east_credits_most = u_east.credits;
+  endtask
+
+  // role changes from head, with ENABLE 0 and no word on either link
+  task automatic script_role_cycles();
+    if (west_credits_most > 8 || east_credits_most > 4)
+      fail($sformatf("a head after reset: the neighbours hold at most %0d and %0d credits, expected at most 8 and 4",
+                     west_credits_most, east_credits_most));
+    write_role(ROLE_MIDDLE);
+    write_role(ROLE_TAIL);
+    write_role(ROLE_MIDDLE);
+    check_role_credits("head, middle, tail, middle");
+    write_role(ROLE_HEAD);
+    write_role(ROLE_MIDDLE);
+    check_role_credits("middle, head, middle");
+  endtask
+
   task automatic script_roles_middle();
     int relayed;
     east_stall = 70;
@@ -2118,6 +2176,8 @@ module che_node_tb;
 
     if (test_name == "axi_pilot")
       check_defaults();
+    if (test_name == "roles_middle")
+      script_role_cycles();
     program_tables();
     write_slot_config(0);
 
@@ -2169,6 +2229,7 @@ module che_node_tb;
         if (slot_case[s] == "single_tap")
           check_tap_peaks(s);
     check_counters();
+    check_idle_credits();
     report_slots();
 
     if (figure_wanted) begin
