@@ -88,7 +88,8 @@
       "+test=reset_ctl",
       "+test=relay_drop",
       "+test=backpressure",
-      "+test=axi_pilot"
+      "+test=axi_pilot",
+      "+test=fifo_absorb"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of che_node
 module che_node_tb;
 
-  localparam int MAX_SLOTS = 12;
+  localparam int MAX_SLOTS = 16;
   localparam int MAX_BEATS = 2200;
   localparam int CONFIG_BEAT = 200;
 
@@ -20,6 +20,7 @@ module che_node_tb;
   localparam int EXPECT_CUT = 2;
   localparam int EXPECT_PASS = 3;
   localparam int EXPECT_PREFIX = 4;
+  localparam int EXPECT_EITHER = 5;
 
   localparam int RELAY_NONE = 0;
   localparam int RELAY_NORMAL = 1;
@@ -276,6 +277,9 @@ module che_node_tb;
   bit expected_gap = 1'b0;
   bit figure_wanted = 1'b0;
   int run_spacing = 4200;
+
+  // pilot beats sampled before a held readout resumes, in fifo_absorb
+  int absorb_beats = 12;
 
   // edges since each reset port last changed
   longint core_since_fall = -4;
@@ -1093,8 +1097,24 @@ module che_node_tb;
 
   // detector
 
-  always @(posedge core_clk)
+  // The hold is decided in the cycle that the last but one beat is taken, so that ready is
+  // already low for the last beat.
+  int hold_slot = -1;
+  int hold_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (hold_slot >= 0 && s_est_valid && s_est_ready) begin
+      if (s_est_first)
+        hold_taken = s_est_occ == 4'(slot_occ[hold_slot]) ? 1 : 0;
+      else if (hold_taken > 0)
+        hold_taken = hold_taken + 1;
+      if (hold_taken == slot_est_total[hold_slot] - 1) begin
+        ready_block = 1'b1;
+        hold_slot = -1;
+      end
+    end
     s_est_ready <= !ready_block && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
+  end
 
   int           south_slot = -1;
   int           south_last_first = -1;
@@ -1257,9 +1277,13 @@ module che_node_tb;
       return 1'b0;
     if (slot_est_mode[s] == EXPECT_CUT && slot_est_count[s] == 0)
       return 1'b0;
+    if (slot_est_mode[s] == EXPECT_EITHER && slot_est_count[s] > 0 && !slot_est_done[s])
+      return 1'b0;
     if ((slot_east_mode[s] == EXPECT_FULL || slot_east_mode[s] == EXPECT_PASS) && slot_east_count[s] < 65)
       return 1'b0;
     if (slot_east_mode[s] == EXPECT_PREFIX && slot_east_count[s] < slot_east_limit[s])
+      return 1'b0;
+    if (slot_east_mode[s] == EXPECT_EITHER && slot_east_count[s] > 0 && slot_east_count[s] < 65)
       return 1'b0;
     if (slot_west_relay_count[s] < slot_west_relay_limit[s])
       return 1'b0;
@@ -1296,6 +1320,9 @@ module che_node_tb;
         EXPECT_CUT:
           if (slot_est_count[s] == 0 || slot_est_done[s])
             fail($sformatf("occasion %0d readout should have been cut (%0d beats)", slot_occ[s], slot_est_count[s]));
+        EXPECT_EITHER:
+          if (slot_est_count[s] != 0 && !slot_est_done[s])
+            fail($sformatf("occasion %0d readout stopped after %0d beats", slot_occ[s], slot_est_count[s]));
         default:
           if (slot_est_count[s] != 0)
             fail($sformatf("occasion %0d should have no estimates", slot_occ[s]));
@@ -1308,6 +1335,11 @@ module che_node_tb;
           if (slot_east_count[s] != slot_east_limit[s])
             fail($sformatf("occasion %0d sent %0d statistics words east, expected %0d",
                            slot_occ[s], slot_east_count[s], slot_east_limit[s]));
+        EXPECT_EITHER:
+          if (slot_east_count[s] != (slot_est_done[s] ? 65 : 0))
+            fail($sformatf("occasion %0d sent %0d statistics words east, expected %0d as it was %s",
+                           slot_occ[s], slot_east_count[s], slot_est_done[s] ? 65 : 0,
+                           slot_est_done[s] ? "read out" : "dropped"));
         default: ;
       endcase
       if (slot_west_relay_count[s] != slot_west_relay_limit[s])
@@ -1585,6 +1617,35 @@ module che_node_tb;
         expected_cut = 1;
         expected_drop = 1;
         expected_stray = 3 + int'(meta_mem[2][7]);
+      end
+
+      "fifo_absorb": begin
+        // one-beat occasions 0 to 4 on every other rx cycle, then a full occasion 5
+        run_spacing = 4118;
+        for (int k = 0; k < 6; k++) begin
+          add_slot("workload", 0, k);
+
+          // A slot's start is the rx cycle before its first beat, so a spacing of 3 leaves
+          // one idle cycle between the beats.
+          if (k > 0)
+            slot_spacing[k] = 3;
+          if (k < 5) begin
+            slot_beats[k] = 1;
+            slot_est_mode[k] = EXPECT_NONE;
+            slot_east_mode[k] = EXPECT_NONE;
+            slot_relay_mode[k] = RELAY_NONE;
+          end
+        end
+
+        // five pairs, a held readout and the occasion that arrives behind it
+        for (int k = 6; k < 16; k++) begin
+          add_slot("workload", k % 4, k);
+          if (k > 7 && k % 2 == 1) begin
+            slot_est_mode[k] = EXPECT_EITHER;
+            slot_east_mode[k] = EXPECT_EITHER;
+          end
+        end
+        expected_cut = 5;
       end
 
       "axi_pilot": begin
@@ -2126,6 +2187,69 @@ module che_node_tb;
     write_slot_config(6);
   endtask
 
+  // The readout of slot held stops ahead of its last beat until the given number of the next
+  // occasion's beats have reached the port, and we see whether that occasion survives.
+  task automatic hold_readout(input int held, input int beats, input bit judged);
+    int     next;
+    int     cycles;
+    bit     dropped;
+    next = held + 1;
+    hold_slot = held;
+    while (!ready_block && slot_beats_sent[next] == 0)
+      @(posedge core_clk);
+    if (!ready_block || slot_beats_sent[next] > 0) begin
+      fail($sformatf("the readout of occasion %0d was not held before occasion %0d began", slot_occ[held], slot_occ[next]));
+      hold_slot = -1;
+      ready_block = 1'b0;
+      return;
+    end
+
+    // At an rx edge the pilot source has not yet driven its next beat, so the count is the
+    // number of beats sampled up to this edge.
+    do
+      @(posedge rx_clk);
+    while (slot_beats_sent[next] < beats);
+    ready_block = 1'b0;
+
+    while (!slot_est_done[held])
+      @(posedge core_clk);
+    cycles = int'((slot_last_time[held] - slot_first_time[next]) / core_period_ns + 0.5);
+
+    // An occasion that runs is read out from about 6,000 cycles after its first beat.
+    while (slot_est_count[next] == 0 && $realtime - slot_first_time[next] < 8000.0 * core_period_ns
+           && !(next + 1 < slot_count && slot_beats_sent[next + 1] > 0))
+      @(posedge core_clk);
+    dropped = slot_est_count[next] == 0;
+    $display("FIFO_ABSORB beats=%0d dropped=%0d last_estimate_cycles=%0d", beats, dropped, cycles);
+    if (judged && dropped)
+      fail($sformatf("occasion %0d dropped with %0d beats sampled before s_est_ready rose (the last estimate beat of occasion %0d taken %0d core cycles after the first beat of %0d), expected it to run, as ingress is held back only until that estimate beat is taken and the FIFO holds 16 beats",
+                     slot_occ[next], beats, slot_occ[held], cycles, slot_occ[next]));
+    if (!judged && dropped)
+      expected_drop = expected_drop + 1;
+  endtask
+
+  task automatic script_absorb();
+    logic [31:0] cuts;
+    logic [31:0] drops;
+    logic [31:0] events;
+    int          sweep [4] = '{10, 13, 14, 15};
+
+    // nothing held back, so nothing may be dropped
+    wait_beats(5, 2048);
+    repeat (200)
+      @(posedge core_clk);
+    read_register(REG_CUT_COUNT, cuts);
+    read_register(REG_DROP_COUNT, drops);
+    read_register(REG_EVENTS, events);
+    if (cuts != 5 || drops != 0 || events[1])
+      fail($sformatf("one-beat occasions 0 to 4 on every other rx cycle, then occasion 5, with no readout pending: CUT_COUNT %0d, DROP_COUNT %0d, EVENTS.DROP %0b, expected 5, 0 and 0, as the FIFO fills only while ingress is held back for a pending readout",
+                     cuts, drops, events[1]));
+
+    hold_readout(6, absorb_beats, 1'b1);
+    for (int k = 0; k < 4; k++)
+      hold_readout(8 + 2 * k, sweep[k], 1'b0);
+  endtask
+
   task automatic run_script();
     case (test_name)
       "roles_middle": script_roles_middle();
@@ -2138,6 +2262,7 @@ module che_node_tb;
       "relay_drop": script_role_change();
       "backpressure": script_pressure();
       "axi_pilot": script_axi();
+      "fifo_absorb": script_absorb();
       default: ;
     endcase
     script_done = 1'b1;
@@ -2153,6 +2278,7 @@ module che_node_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("absorb_beats=%d", absorb_beats));
     $display("run %s, core_clk period %0.5f ns", test_name, core_period_ns);
 
     fork
