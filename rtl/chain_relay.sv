@@ -83,21 +83,23 @@ module chain_relay (
   assign is_head = (role == ROLE_HEAD);
   assign is_tail = (role == ROLE_TAIL);
 
-  // east receiver, held down on the tail
+  // east receiver
+  // The tail takes and drops every word, so that the credits it returns keep the east
+  // neighbour's count right through any later change of role.
   link_rx_buffer #(.WIDTH(64), .DEPTH(4)) u_east_buffer (
     .clk         (clk),
     .rst         (rst),
-    .up          (e_up & ~is_tail),
+    .up          (e_up),
     .port_valid  (e_thr_valid),
     .port_data   (e_thr_data),
     .port_credit (e_thr_credit),
     .head_valid  (head_valid),
     .head_data   (head_data),
-    .take        (head_take)
+    .take        (head_take | is_tail)
   );
 
   // the head sinks relay words, a middle node forwards them
-  assign head_take = head_valid & (is_head | ~forward_valid | (send & ~is_tail));
+  assign head_take = head_valid & ~is_tail & (is_head | ~forward_valid | send);
 
   always_ff @(posedge clk) begin
     if (rst) begin

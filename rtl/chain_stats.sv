@@ -109,17 +109,19 @@ module chain_stats (
   assign is_head = (role == ROLE_HEAD);
   assign is_tail = (role == ROLE_TAIL);
 
-  // west receiver, held down on the head
+  // west receiver
+  // The head takes and drops every word, so that the credits it returns keep the west
+  // neighbour's count right through any later change of role.
   link_rx_buffer #(.WIDTH(64), .DEPTH(8)) u_west_buffer (
     .clk         (clk),
     .rst         (rst),
-    .up          (w_up & ~is_head),
+    .up          (w_up),
     .port_valid  (w_stat_valid),
     .port_data   (w_stat_data),
     .port_credit (w_stat_credit),
     .head_valid  (head_valid),
     .head_data   (head_data),
-    .take        (head_take)
+    .take        (head_take | is_head)
   );
 
   // own sum queue

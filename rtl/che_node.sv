@@ -366,6 +366,7 @@ module che_node #(
     logic [3:0][127:0]    ls_data;
     logic                 ls_ready;
     logic                 occ_start;
+    logic                 occ_skip;
     logic [3:0]           occ_number;
     logic                 occ_abort;
     logic                 cut_event;
@@ -385,6 +386,7 @@ module che_node #(
         .shadow_load  (shadow_load),
         .enable       (shadow_enable),
         .seq          (shadow_seq),
+        .live_seq     (cfg_seq),
         .pil_rd_req   (pil_rd_req),
         .pil_rd_addr  (pil_rd_addr),
         .pil_rd_data  (pil_rd_data),
@@ -394,6 +396,7 @@ module che_node #(
         .ls_data      (ls_data),
         .ls_ready     (ls_ready),
         .occ_start    (occ_start),
+        .occ_skip     (occ_skip),
         .occ_number   (occ_number),
         .occ_abort    (occ_abort),
         .cut_event    (cut_event),
@@ -431,11 +434,10 @@ module che_node #(
     occasion_ctrl u_occasion_ctrl (
         .clk             (core_clk_root),
         .rst             (core_rst),
-        .shadow_load     (shadow_load),
-        .shadow_enable   (shadow_enable),
         .shadow_timeout  (shadow_timeout),
         .shadow_fallback (shadow_fallback),
         .occ_start       (occ_start),
+        .occ_skip        (occ_skip),
         .occ_number      (occ_number),
         .occ_abort       (occ_abort),
         .ingress_done    (ingress_done),

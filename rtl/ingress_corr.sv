@@ -1,9 +1,10 @@
 // Core side of pilot ingress: framing, correlation and LS word assembly.
-// We pop FIFO words while allowed, start an occasion at a sop word (shadow load, then the
-// enable check) and end it after 2048 beats, a cut, an abort word or an rx reset. Each beat is
-// multiplied by the conjugate pilot from the table and the two beats of a subcarrier are
-// combined with the four Walsh covers, which needs only sign flips and adds. Rounded LS values
-// of four subcarriers make one 128-bit word per bank, pushed to the bank arbiter with its address.
+// We pop FIFO words while allowed, start an occasion at a sop word (shadow load as it leaves
+// the FIFO, then the enable check) and end it after 2048 beats, a cut, an abort word or an rx
+// reset. Each beat is multiplied by the conjugate pilot from the table and the two beats of a
+// subcarrier are combined with the four Walsh covers, which needs only sign flips and adds.
+// Rounded LS values of four subcarriers make one 128-bit word per bank, pushed to the bank
+// arbiter with its address.
 module ingress_corr (
   input  logic         clk,
   input  logic         rst,
@@ -18,6 +19,7 @@ module ingress_corr (
   output logic         shadow_load,
   input  logic         enable,
   input  logic [3:0]   seq,
+  input  logic [3:0]   live_seq,
 
   output logic         pil_rd_req,
   output logic [7:0]   pil_rd_addr,
@@ -30,6 +32,7 @@ module ingress_corr (
   input  logic         ls_ready,
 
   output logic         occ_start,
+  output logic         occ_skip,
   output logic [3:0]   occ_number,
   output logic         occ_abort,
   output logic         cut_event,
@@ -82,7 +85,8 @@ module ingress_corr (
   logic        occasion_open;
   logic        occasion_active;
   logic [10:0] beat_count;
-  logic [1:0]  start_step;
+  logic        start_wait;
+  logic        start_now;
   logic [1:0]  settle_count;
   logic        flush;
   logic        abort_now;
@@ -144,8 +148,8 @@ module ingress_corr (
 
   // head decode
   assign abort_now = head_valid && head_abort;
-  assign cut_now = head_valid && !head_abort && head_sop && start_step == 2'd0
-                   && occasion_open && occasion_active;
+  assign start_now = head_valid && !head_abort && head_sop && !start_wait;
+  assign cut_now = start_now && occasion_open && occasion_active;
   assign drop_now = abort_now && !(occasion_open && !occasion_active);
   assign flush = (abort_now && occasion_open && occasion_active) || cut_now;
 
@@ -184,7 +188,7 @@ module ingress_corr (
       head_valid <= 1'b0;
     end else if (abort_now) begin
       head_abort <= 1'b0;
-    end else if (head_valid && head_sop && start_step == 2'd2) begin
+    end else if (head_valid && head_sop && start_wait) begin
       head_sop <= 1'b0;
     end
   end
@@ -202,7 +206,7 @@ module ingress_corr (
       occasion_open <= 1'b0;
       occasion_active <= 1'b0;
       beat_count <= '0;
-      start_step <= '0;
+      start_wait <= 1'b0;
       settle_count <= '0;
     end else begin
       if (settle_count != 2'd0) begin
@@ -212,22 +216,14 @@ module ingress_corr (
       if (abort_now) begin
         occasion_open <= 1'b0;
         occasion_active <= 1'b0;
+      end else if (start_now) begin
+        occasion_open <= 1'b1;
+        occasion_active <= 1'b0;
+        beat_count <= '0;
+        start_wait <= 1'b1;
       end else if (head_valid && head_sop) begin
-        case (start_step)
-          2'd0: begin
-            occasion_open <= 1'b1;
-            occasion_active <= 1'b0;
-            beat_count <= '0;
-            start_step <= 2'd1;
-          end
-          2'd1: begin
-            start_step <= 2'd2;
-          end
-          default: begin
-            occasion_active <= enable;
-            start_step <= 2'd0;
-          end
-        endcase
+        occasion_active <= enable;
+        start_wait <= 1'b0;
       end else if (head_consume && occasion_open) begin
         beat_count <= beat_count + 11'd1;
         if (last_beat) begin
@@ -243,6 +239,9 @@ module ingress_corr (
   end
 
   // pilot table prefetch
+  // Word 0 is requested in the first start cycle, before the enable check, with the sequence that
+  // the shadow copy takes in that cycle (or took a cycle earlier, when an abort rode on the sop
+  // word). A skipped occasion leaves the word unused until the next start.
   assign table_used = head_consume && active_beat && beat_count[3:0] == 4'hf;
   assign table_drop = pil_rd_valid && table_discard != 3'd0;
   assign table_fill = pil_rd_valid && table_discard == 3'd0;
@@ -259,9 +258,14 @@ module ingress_corr (
       fetch_index <= '0;
       pil_rd_req <= 1'b0;
     end else begin
-      pil_rd_req <= fetch_go;
+      pil_rd_req <= fetch_go || start_now;
 
-      if (flush || (head_valid && head_sop && start_step == 2'd0)) begin
+      if (start_now) begin
+        table_count <= '0;
+        table_pending <= 2'd1;
+        table_discard <= table_discard + 3'(table_pending) - 3'(table_drop) - 3'(table_fill);
+        fetch_index <= 8'd1;
+      end else if (flush) begin
         table_count <= '0;
         table_pending <= '0;
         table_discard <= table_discard + 3'(table_pending) - 3'(table_drop) - 3'(table_fill);
@@ -281,7 +285,9 @@ module ingress_corr (
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_go) begin
+    if (start_now) begin
+      pil_rd_addr <= {shadow_load ? live_seq : seq, 4'd0};
+    end else if (fetch_go) begin
       pil_rd_addr <= {seq, fetch_index[3:0]};
     end
   end
@@ -399,6 +405,7 @@ module ingress_corr (
     if (rst) begin
       shadow_load <= 1'b0;
       occ_start <= 1'b0;
+      occ_skip <= 1'b0;
       occ_number <= '0;
       occ_abort <= 1'b0;
       cut_event <= 1'b0;
@@ -408,20 +415,22 @@ module ingress_corr (
     end else if (rx_rst) begin
       shadow_load <= 1'b0;
       occ_start <= 1'b0;
+      occ_skip <= 1'b0;
       occ_abort <= occasion_active;
       cut_event <= occasion_active;
       drop_event <= 1'b0;
       stray_event <= 1'b0;
       ingress_done <= 1'b0;
     end else begin
-      shadow_load <= head_valid && !head_abort && head_sop && start_step == 2'd0;
-      occ_start <= head_valid && !head_abort && head_sop && start_step == 2'd2 && enable;
+      shadow_load <= fifo_pop && fifo_rdata[68];
+      occ_start <= head_valid && !head_abort && head_sop && start_wait && enable;
+      occ_skip <= head_valid && !head_abort && head_sop && start_wait && !enable;
       occ_abort <= flush;
       cut_event <= cut_now;
       drop_event <= drop_now;
       stray_event <= stray_sync != stray_prev;
       ingress_done <= word_done && out_last;
-      if (head_valid && !head_abort && head_sop && start_step == 2'd0) begin
+      if (start_now) begin
         occ_number <= head_occ;
       end
     end

@@ -8,12 +8,11 @@ module occasion_ctrl (
     input  logic        clk,
     input  logic        rst,
 
-    input  logic        shadow_load,
-    input  logic        shadow_enable,
     input  logic [15:0] shadow_timeout,
     input  logic [63:0] shadow_fallback,
 
     input  logic        occ_start,
+    input  logic        occ_skip,
     input  logic [3:0]  occ_number,
     input  logic        occ_abort,
     input  logic        ingress_done,
@@ -80,7 +79,6 @@ module occasion_ctrl (
     logic        wait_expired;
     logic        use_fallback;
     logic        timeout_fire;
-    logic        load_seen;
 
     // Decisions of this cycle
     logic abort;
@@ -294,15 +292,6 @@ module occasion_ctrl (
         end
     end
 
-    // Occasion seen by the chain
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            load_seen <= 1'b0;
-        end else begin
-            load_seen <= shadow_load;
-        end
-    end
-
     // A dropped occasion counts as the last one started, so that its stat words pass instead of
     // waiting as a newer occasion. occ_number only changes on a first beat, so when the first beat
     // itself was lost to a full FIFO, the lost occasion's words still wait until the next first beat.
@@ -321,7 +310,7 @@ module occasion_ctrl (
             last_occ   <= occ_number;
             last_valid <= 1'b1;
             occ_state  <= OCC_IN_PROGRESS;
-        end else if (load_seen && !shadow_enable) begin
+        end else if (occ_skip) begin
             last_occ   <= occ_number;
             last_valid <= 1'b1;
             occ_state  <= OCC_NONE;
