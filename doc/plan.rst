@@ -784,10 +784,9 @@ scan_clk then stays within 290 + 40 = 330 ps plus the mux, under the 350 ps
 limit. The 80 ps skew limit of scan_clk is split into 40 ps between trees and
 40 ps within each tree, and the same split keeps the skew between core_clk and
 ctl_clk sinks at crossing flops within 80 ps. A clock gate whose enable comes
-from the other clock is no crossing flop. Its latch samples the enable at the
-gate's own clock pin, which sits a branch above its registers, so the skew
-script reports those pairs apart (115 ps at SS in run r09) and sign-off times
-their setup and hold.
+from the other clock is a crossing too. Its latch samples the enable at the
+gate's own clock pin, which sits a branch above its registers, and the skew
+script holds those pairs to the same 80 ps on a row of their own.
 
 Each tree is built in two parts. The tree builder on its own puts the clock
 gates on a separate macro tree whose leaf nets spread over most of a quadrant,
@@ -806,9 +805,14 @@ about 292 to 303 ps, over the 290 ps budget, but it narrows the window of late
 arrivals over all three trees from 77.6 to 50.3 ps at placement in run r08.
 
 The SRAM clock pins hang on the core tree about 40 ps ahead of their port
-registers. The sizes follow in `Hold budget`_. Skew within a clock is
-therefore measured over flops and latches only, and the SRAM clock pins are
-reported beside it and count for insertion.
+registers. The sizes follow in `Hold budget`_. Skew within a clock counts
+every sink, the SRAM clock pins as well as flops and latches, and the port
+registers of the pilot table and the working buffers sit early in the core
+tree, so that offset alone put u_pilot 90 ps ahead of the latest register in
+the tree stage's estimate. The tree stage therefore pads any SRAM clock that
+lies more than 62 ps ahead of the latest core register, which leaves 18 ps of
+the limit for the route, and hold repair then covers the inputs of a macro
+whose offset has shrunk.
 
 Sizes and margins
 =================
@@ -1122,7 +1126,9 @@ The offset costs little elsewhere. Writes into a macro still have 909 - 40 -
 leaves the macro 218 ps after its clock (196 ps derated early), so against a
 capture register 40 ps later it keeps about 140 ps of hold margin, and for
 setup it has 909 + 40 - 240 - 25 = 684 ps less the register's setup time.
-These figures rest on the typical-only macro models and are estimates.
+These figures rest on the typical-only macro models and are estimates. Where
+the skew limit pads an SRAM clock (see `Clock trees`_), its offset shrinks and its
+inputs take more delay cells, which the 2% share still covers.
 
 IR drop
 -------

@@ -522,6 +522,45 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# SRAM clock pins within the core tree's skew
+# Skew within core_clk counts every sink, the SRAM clock pins too, and the
+# lead above can put an SRAM far ahead of the latest register: 90 ps in this
+# estimate on commit 72cce65 (u_pilot at 243.4 ps, registers up to 333.6 ps).
+# An SRAM more than skew_allowance ahead of the latest register gets pad
+# buffers ahead of the buffer that drives its clock pin, and hold repair then
+# buys back its inputs' window. The 18 ps under the 80 ps limit are left for
+# the route. A small pad at the pin itself added 68 to 77 ps at once against
+# the macro's clock pin load.
+set skew_allowance 62.0
+
+proc late_arrival {pin_name} {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+set latest 0.0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![regexp {^(ICG|fakeram)} [get_property [sta::Pin_instance $pin] ref_name]]} {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set sram_floor [expr {$latest - $skew_allowance}]
+set sram_pads 0
+foreach name $srams {
+  set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  set driver_input [[$driver getInst] findITerm A]
+  lassign [pad_clock $pad_buffer [pin_location $driver_input] [list late_arrival $name/clk] $sram_floor \
+    -load_pins [iterm_name $driver_input] -buffer_name sram_clock_floor_buffer \
+    -net_name sram_clock_floor_net] count gap
+  incr sram_pads $count
+  puts [format "SRAM %s late arrival %.1f ps with %d floor pads, floor %.1f ps" $name \
+    [late_arrival $name/clk] $count $sram_floor]
+}
+if {$sram_pads} {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 # tree figures at the slow corner
 set core_budget 290.0
 foreach clock {core_clk ctl_clk rx_clk} {
@@ -542,8 +581,8 @@ if {[mean_clock_arrival core_clk] > $core_budget} {
 }
 foreach name $srams {
   set registers [port_registers [$block findInst $name]]
-  puts [format "SRAM %s clock %.1f ps, %d port registers %.1f ps" $name \
-    [clock_arrival $name/clk] [llength $registers] [mean_register_arrival $registers]]
+  puts [format "SRAM %s clock %.1f ps (late %.1f), %d port registers %.1f ps" $name \
+    [clock_arrival $name/clk] [late_arrival $name/clk] [llength $registers] [mean_register_arrival $registers]]
 }
 
 write_db $results/4_1_cts.odb

@@ -10,36 +10,38 @@ if {![info exists ::env(CHECK_MODE)]} {
   set worst_skew 0.0
   set worst_insertion 0.0
 
+  set worst_register_skew 0.0
+
   puts [format "%-6s %-6s %-22s %8s %8s %8s %8s  %s" mode corner clock sinks min_ps max_ps skew_ps note]
   foreach row $rows {
     lassign $row mode corner clock sinks early late skew note
     set verdict ""
-    if {$clock eq "core_ctl_gate_enable"} {
-      set verdict "reported, not judged"
-    } elseif {$skew > $skew_limit} {
+    if {$skew > $skew_limit} {
       set verdict "skew over $skew_limit"
       set failed 1
     }
-    if {$clock ni {core_ctl_crossing core_ctl_gate_enable} && $late > $insertion_limit} {
-      set verdict "$verdict insertion over $insertion_limit"
-      set failed 1
-    }
-    if {$clock ne "core_ctl_gate_enable"} {
-      set worst_skew [expr {max($worst_skew, $skew)}]
-    }
+    set worst_skew [expr {max($worst_skew, $skew)}]
     if {$clock ni {core_ctl_crossing core_ctl_gate_enable}} {
+      if {$late > $insertion_limit} {
+        set verdict "$verdict insertion over $insertion_limit"
+        set failed 1
+      }
       set worst_insertion [expr {max($worst_insertion, $late)}]
-    }
-    if {$clock in {core_ctl_crossing core_ctl_gate_enable}} {
-      lassign {- -} early late
-    } else {
+      if {![regexp {registers_skew_([0-9.]+)} $note -> register_skew]} {
+        puts "unparsed note on $mode $corner $clock: $note"
+        set failed 1
+      } else {
+        set worst_register_skew [expr {max($worst_register_skew, $register_skew)}]
+      }
       set early [format %.1f $early]
       set late [format %.1f $late]
+    } else {
+      lassign {- -} early late
     }
     puts [format "%-6s %-6s %-22s %8d %8s %8s %8.1f  %s %s" $mode $corner $clock $sinks $early $late $skew $note $verdict]
   }
   # A clock or a crossing that was not found counts as a miss.
-  foreach {mode expected} {func {core_clk ctl_clk rx_clk core_ctl_crossing} shift {scan_clk}} {
+  foreach {mode expected} {func {core_clk ctl_clk rx_clk core_ctl_crossing core_ctl_gate_enable} shift {scan_clk}} {
     foreach corner $corner_names {
       foreach clock $expected {
         set found [lsearch -all -inline -glob $rows [list $mode $corner $clock *]]
@@ -51,6 +53,7 @@ if {![info exists ::env(CHECK_MODE)]} {
     }
   }
   puts [format "FIGURE clock_skew_ps %.1f" $worst_skew]
+  puts [format "FIGURE clock_skew_registers_ps %.1f" $worst_register_skew]
   puts [format "FIGURE clock_insertion_ps %.1f" $worst_insertion]
   if {$failed} {
     puts "CHECK FAIL clock skew or insertion over its limit"
@@ -72,8 +75,8 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Latest arrival at every clock sink. Skew is taken over flops and latches;
-# the SRAM clock pins hang early by design and count only for insertion.
+# Latest arrival at every clock sink. Skew is judged over every sink, the SRAM
+# clock pins included, and given over the registers alone as well.
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -98,22 +101,23 @@ foreach name [lsort [array names register_arrivals]] {
   set values $register_arrivals($name)
   set early [tcl::mathfunc::min {*}$values]
   set late [tcl::mathfunc::max {*}$values]
-  set note "registers"
+  set note [format "registers_skew_%.1f" [expr {$late - $early}]]
+  set sinks [llength $values]
   if {[info exists macro_arrivals($name)]} {
     set macro_early [tcl::mathfunc::min {*}$macro_arrivals($name)]
     set macro_late [tcl::mathfunc::max {*}$macro_arrivals($name)]
-    set note [format "SRAM_clock_pins_%.1f..%.1f" $macro_early $macro_late]
+    append note [format " SRAM_clock_pins_%d_%.1f..%.1f" [llength $macro_arrivals($name)] $macro_early $macro_late]
+    set early [expr {min($early, $macro_early)}]
     set late [expr {max($late, $macro_late)}]
+    incr sinks [llength $macro_arrivals($name)]
   }
-  puts "ROW $mode $corner $name [llength $values] $early $late [expr {[tcl::mathfunc::max {*}$values] - $early}] $note"
+  puts "ROW $mode $corner $name $sinks $early $late [expr {$late - $early}] [list $note]"
 }
 
 # Each core-ctl crossing: its capture register against every register of the
-# other clock that launches into it. The specification sets the limit at
-# crossing flops. A clock gate's enable is captured by the gate's own latch at
-# the gate's clock pin, which sits a branch above its registers by design, so
-# those pairs are reported on a row of their own and not judged; sign-off
-# times their setup and hold.
+# other clock that launches into it. A clock gate's enable is captured by the
+# gate's own latch at the gate's clock pin, so those pairs are a crossing too;
+# they are judged against the same limit on a row of their own.
 if {[llength [get_clocks -quiet {core_clk ctl_clk}]] == 2} {
   set worst 0.0
   set worst_pair "none"
