@@ -29,7 +29,7 @@ $(eval $(call pnr_stage,repair_shift,$(CHE_RESULTS)/4_1b_scan_order.odb,repair,$
 $(eval $(call pnr_stage,repair_func,$(CHE_RESULTS)/4_2_repair_shift.odb,repair,$(CHE_MODE_SDC),CHE_MODE=func,$(CHE_RESULTS)/4_3_repair.odb))
 $(eval $(call pnr_stage,grt,$(CHE_RESULTS)/4_3_repair.odb,grt,$(CHE_SDC) $(CHE_ROOT)/flow/grt_layers.tcl,,$(CHE_RESULTS)/5_1_grt.odb))
 $(eval $(call pnr_stage,grt_shift,$(CHE_RESULTS)/5_1_grt.odb,grt_shift,$(CHE_ROOT)/constraints/shift.sdc $(CHE_ROOT)/flow/grt_layers.tcl,,$(CHE_RESULTS)/5_1b_grt_shift.odb))
-$(eval $(call pnr_stage,drt,$(CHE_RESULTS)/5_1b_grt_shift.odb,drt,,,$(CHE_RESULTS)/5_2_route.odb))
+$(eval $(call pnr_stage,drt,$(CHE_RESULTS)/5_1b_grt_shift.odb,drt,$(CHE_ROOT)/flow/v1_keepout.tcl,,$(CHE_RESULTS)/5_2_route.odb))
 
 # ECO on the routed block: repair on extracted wires, func then shift, each in
 # a session of its own that leaves the edited nets unwired, then one detailed
