@@ -773,7 +773,8 @@ CORE_READY is high while the core domain is out of reset. BUSY is high while an
 occasion is anywhere between its first beat and its last estimate beat.
 WEST_UP and EAST_UP show whether each link is up as defined in
 `Link protocol`_. LAST_OCC is the occasion number of the last occasion read
-out completely, 0 after reset.
+out completely, 0 after a core reset. Every STATUS field is held in the core
+domain, so a ctl reset alone changes none of them.
 
 EVENTS, IRQ_ENABLE and counters
 -------------------------------
@@ -918,13 +919,13 @@ acts on its own domain as follows.
 
 * A core reset discards the occasion in progress, with its sums, taps and
   estimates, and clears the chain buffers. The links go down at both
-  neighbours. The ctl registers keep their values. Until it takes its next
-  first beat the node passes every statistics word unchanged, so the other
+  neighbours. The ctl registers keep their values, apart from STATUS. Until it
+  takes its next first beat the node passes every statistics word unchanged, so the other
   nodes finish their occasions without timeout. The head is the exception,
   because an occasion whose pilots arrive while the head is in reset gets no
   statistics words, and every other node ends it with the fallback mask.
-* A ctl reset returns every register but ROLE to its reset value, clears
-  EVENTS and the counters, and lowers axi_irq. The occasion in progress
+* A ctl reset returns every register but ROLE and STATUS to its reset value,
+  clears EVENTS and the counters, and lowers axi_irq. The occasion in progress
   finishes with its shadow copy of the configuration. With ENABLE now 0, no new
   occasion starts until software sets it again, and the node keeps its role
   and forwards chain words meanwhile.

@@ -617,9 +617,11 @@ stretch, because the core side of the same pulse is already stretched.
    * - core
      - Discards the occasion in progress and everything the node held for it,
        takes both link_up outputs low for at least 16 cycles, and resets the
-       FIFO and the rx capture with it. The registers are kept.
+       FIFO and the rx capture with it. The registers are kept, apart from
+       STATUS, which the core domain holds.
    * - ctl
-     - Returns every register but ROLE to its reset value, so ENABLE is 0.
+     - Returns every register but ROLE and STATUS to its reset value, so
+       ENABLE is 0.
        The occasion in progress finishes with its shadowed configuration, and
        no new one starts until software enables the node again. Meanwhile the
        node keeps its role and forwards chain words unchanged.
