@@ -770,11 +770,11 @@ STATUS
 ------
 
 CORE_READY is high while the core domain is out of reset. BUSY is high while an
-occasion is anywhere between its first beat and its last estimate beat.
-WEST_UP and EAST_UP show whether each link is up as defined in
-`Link protocol`_. LAST_OCC is the occasion number of the last occasion read
-out completely, 0 after a core reset. Every STATUS field is held in the core
-domain, so a ctl reset alone changes none of them.
+occasion is anywhere between its first beat and its last estimate beat, and
+stays 0 for a skipped occasion. WEST_UP and EAST_UP show whether each link is
+up as defined in `Link protocol`_. LAST_OCC is the occasion number of the last
+occasion read out completely, 0 after a core reset. Every STATUS field is held
+in the core domain, so a ctl reset alone changes none of them.
 
 EVENTS, IRQ_ENABLE and counters
 -------------------------------
