@@ -337,8 +337,9 @@ newer. For a newer occasion the node counts as enabled only while both the
 ENABLE copied at its last first beat and the live CTRL.ENABLE are 1. So after a
 ctl reset (ENABLE = 0), after software clears ENABLE, and after a skipped
 occasion until the next first beat with ENABLE = 1, the node forwards every
-word. A disabled head sends nothing, and a disabled tail still sinks statistics
-words and returns the relay.
+word. A head sends nothing for an occasion whose copied ENABLE is 0. Clearing
+the live ENABLE does not stop the sums of an occasion already taken. A disabled
+tail still sinks statistics words and returns the relay.
 
 In rule 2 the indices differ only when the node took X's first beat after some
 of X's words had already passed it. The node then adds nothing to X.
