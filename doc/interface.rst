@@ -367,7 +367,8 @@ still leaves.
 The tail sinks statistics words after its add. Once it has received all 65
 words of one occasion in order, it sends relay words 0, 1 and 2 of that
 occasion west. It does this also when it holds no sums of its own for the
-occasion.
+occasion. The tail computes T with the ALPHA copied at its last first beat, or
+with the reset value 0x0400 if it has taken no first beat since a core reset.
 
 A middle node forwards every relay word west unchanged. Each word moves from
 the relay buffer into a forward register and from there to the west port, and
