@@ -369,6 +369,10 @@ words of one occasion in order, it sends relay words 0, 1 and 2 of that
 occasion west. It does this also when it holds no sums of its own for the
 occasion. The tail computes T with the ALPHA copied at its last first beat, or
 with the reset value 0x0400 if it has taken no first beat since a core reset.
+A tail whose previous relay has not all left holds the next occasion's
+statistics words until it has, and computes that occasion's relay only then.
+If the hold outlasts the tail's own wait of TIMEOUT cycles, the tail ends the
+occasion with the fallback mask and computes no relay for it.
 
 A middle node forwards every relay word west unchanged. Each word moves from
 the relay buffer into a forward register and from there to the west port, and
