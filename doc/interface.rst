@@ -926,10 +926,13 @@ acts on its own domain as follows.
 * A core reset discards the occasion in progress, with its sums, taps and
   estimates, and clears the chain buffers. The links go down at both
   neighbours. The ctl registers keep their values, apart from STATUS. Until it
-  takes its next first beat the node passes every statistics word unchanged, so the other
-  nodes finish their occasions without timeout. The head is the exception,
-  because an occasion whose pilots arrive while the head is in reset gets no
-  statistics words, and every other node ends it with the fallback mask.
+  takes its next first beat the node passes every statistics word unchanged,
+  apart from the index check, so the rest of an occasion whose first words
+  reached it before the reset raises GAP and is dropped. Later occasions pass
+  whole, and the other nodes finish them without timeout. The head is the
+  exception, because an occasion whose pilots arrive while the head is in
+  reset gets no statistics words, and every other node ends it with the
+  fallback mask.
 * A ctl reset returns every register but ROLE and STATUS to its reset value,
   clears EVENTS and the counters, and lowers axi_irq. The occasion in progress
   finishes with its shadow copy of the configuration. With ENABLE now 0, no new

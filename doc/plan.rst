@@ -438,9 +438,12 @@ of that occasion unchanged. The indices can differ only when the node took an
 occasion's first beat after some of its words had already passed it.
 
 A reset of the head while an occasion's pilots arrive leaves that occasion
-without statistics words, so every other node ends it by timeout. A reset of a
-middle node or of the tail costs no timeout, because a node that has started
-no occasion since its reset passes every word unchanged.
+without statistics words, so every other node ends it by timeout. A node that
+has started no occasion since its reset passes every word unchanged, so a
+reset of a middle node or of the tail between two occasions' words costs no
+timeout. Its index count starts again at 0, though, so a reset that falls
+within one occasion's words drops the rest of them as a gap, and every node
+falls back for that occasion.
 
 The index check and the rule for newer occasions both rely on consecutive
 occasions carrying different numbers, and the front end counts pil_occ up by
