@@ -315,8 +315,9 @@ west statistics receiver as if its link were down (no credits, words dropped)
 and never drives w_thr_valid. A tail keeps its east relay receiver the same way
 and never drives e_stat_valid. Both drive w_link_up and e_link_up as usual.
 
-The head sends statistics words 0 to 64 of its own sums east once they are
-ready. A middle node or tail treats a statistics word of occasion X by these
+The head sends statistics words 0 to 64 of its own sums east, one a cycle
+from the cycle its sums are ready while it holds credit, so a TIMEOUT below 66
+stops it after TIMEOUT - 1 words (none for 0). A middle node or tail treats a statistics word of occasion X by these
 rules, in this order:
 
 1. If the node skipped X, because the configuration it copied at X's first
