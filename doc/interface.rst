@@ -310,10 +310,14 @@ latency.
 Roles and forwarding
 --------------------
 
-CTRL.ROLE selects the role: 0 head, 1 middle, 2 tail, 3 middle. A head keeps its
-west statistics receiver as if its link were down (no credits, words dropped)
-and never drives w_thr_valid. A tail keeps its east relay receiver the same way
-and never drives e_stat_valid. Both drive w_link_up and e_link_up as usual.
+CTRL.ROLE selects the role: 0 head, 1 middle, 2 tail, 3 middle. A head takes
+and drops every word that reaches its west statistics receiver, and never
+drives w_thr_valid. A tail does the same at its east relay receiver and never
+drives e_stat_valid. These receivers keep to the link rules whatever the role,
+so each returns a full set of credits when its link comes up and one credit
+for every word it drops. A change of role with the link up returns no credits,
+and the neighbour's count stays right. w_link_up and e_link_up follow only the
+core reset.
 
 The head sends statistics words 0 to 64 of its own sums east, one a cycle
 from the cycle its sums are ready while it holds credit, so a TIMEOUT below 66

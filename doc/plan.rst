@@ -389,12 +389,17 @@ count and three or more is safe, so 16 leaves a wide margin.
 
 Roles come from CTRL.ROLE, which acts on the chain directly and survives a
 reset of either domain alone. The head sinks relay words and the tail sinks
-statistics words, each returning credits, so neither end jams. A node whose
-sums for an occasion are ready adds them to that occasion's words. A node that
-has the occasion in progress, or sees a newer one than it has started, holds
-the words until its sums are ready. A disabled node forwards everything with
-nothing added, so that one node held in ctl reset or not yet enabled does not
-stall the other seven.
+statistics words, each returning credits, so neither end jams. The head's west
+receiver and the tail's east receiver take and drop whatever arrives and
+return a credit for each word, rather than being held down by the role,
+because a receiver that a role change restarts would pay a second full set to
+a neighbour whose link never went down.
+
+A node whose sums for an occasion are ready adds them to that occasion's
+words. A node that has the occasion in progress, or sees a newer one than it
+has started, holds the words until its sums are ready. A disabled node
+forwards everything with nothing added, so that one node held in ctl reset or
+not yet enabled does not stall the other seven.
 
 Whether the words of a newer occasion wait depends on two enables, and both
 must be 1. One is the ENABLE that the node copied at the last first beat it
@@ -529,7 +534,9 @@ The models leave out the following:
   multiply latency and its hold on later words, which only the testbench
   covers,
 * a first beat lost whole to a full pilot FIFO, so that the node never learns
-  the occasion's number.
+  the occasion's number,
+* role changes, since the message model has fixed roles and no link west of
+  the head or east of the tail.
 
 A first message model with words and credits in flight on all four channels was
 stopped after 15 minutes and 100 million states with a single fault, and was
