@@ -868,7 +868,11 @@ Where requests meet
        otherwise in the cycles after it takes beat 256a + 16j - 17 of the
        occasion, the last beat of the word two before it. A write that has
        reached the table before that beat is taken is used by antenna a and
-       every later antenna. For word 0 that beat lies 17 beats before the
+       every later antenna. While ingress is not held back, the correlator
+       takes a beat 5.2 to 6.3 core cycles (4.8 to 5.7 ns) after the rx_clk
+       edge that samples it at the port. Only the first four beats of an
+       occasion take longer, beat 0 up to 11.3 core cycles (measured in RTL
+       simulation of commit 5aa6ef4). For word 0 that beat lies 17 beats before the
        antenna's first beat, so a write that lands in the last 16 beats of
        antenna a - 1 can miss antenna a. For example, a write of word 0 that
        lands while the correlator takes beat 250 of the occasion is not used
