@@ -856,8 +856,9 @@ Where requests meet
      - Outcome
    * - Correlator read and AXI access on the pilot table in one cycle
      - The correlator goes first. The AXI access waits for the next cycle with
-       no correlator read, at most two cycles (the correlator reads two words
-       in a row only at an occasion's start), so only its response is later.
+       no correlator read, at most two cycles (the correlator reads in two
+       consecutive cycles only when a first beat cuts an occasion just after a
+       table word is used up), so only its response is later.
    * - AXI write to the sequence in use during an occasion
      - Each correlator read of a table word returns the old word or the new one.
        Reads that start after the write has reached the table return the new

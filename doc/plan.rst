@@ -345,11 +345,12 @@ waits in a queue of three words a bank, which covers a 32-cycle engine slot.
 The pilot table is shared by the correlator and the AXI port, with the
 correlator first. The correlator holds the word in use and the next one, and
 reads a new word when one is used up, once per 32 REs or about every 36 core
-cycles. Only at an occasion's start does it read two words in consecutive
-cycles, so an AXI access waits at most two cycles. Because it reads one word
-ahead, each word is read about 16 beats before its first RE is needed, and
-word 0 of an antenna while the last 16 beats of the antenna before it are
-still arriving. A write of word 0 that lands in that window is first used by
+cycles. At an occasion's start it reads words 0 and 1 two cycles apart. It
+reads in two consecutive cycles only when a first beat cuts an occasion just
+after a word is used up, so an AXI access waits at most two cycles. Because it
+reads one word ahead, each word is read about 16 beats before its first RE is
+needed, and word 0 of an antenna while the last 16 beats of the antenna before
+it are still arriving. A write of word 0 that lands in that window is first used by
 the antenna after next. The outcomes at the ports, with the exact read
 bound, are listed in *che_node interfaces*, under "Where requests meet".
 
