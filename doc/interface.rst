@@ -547,8 +547,18 @@ mask.
      - The occasion is skipped. Its beats are discarded with no event, and the
        node is disabled for that occasion on the chain.
 
-The pilot FIFO holds 16 beats. It fills only while the core holds ingress back,
+The pilot FIFO holds 16 beats. It fills while the core holds ingress back,
 which it does until the previous occasion's last estimate beat has been taken.
+The next occasion runs if that beat is taken at most 27.8 core cycles (25.3 ns)
+after the next occasion's first beat is sampled at the port, by which time 13
+of its beats have arrived. If the beat is taken later, the FIFO overflows and
+the next occasion is dropped. The FIFO also fills when first beats come less
+than three rx_clk cycles apart, because the core spends 6 core cycles on each
+first beat. For example, a full occasion that follows 16 one-beat occasions on
+every other rx_clk cycle still runs, while after 17 the FIFO overflows and the
+full occasion is dropped. These figures were measured in RTL simulation of
+commit 5aa6ef4.
+
 Strays are counted in the core domain, and strays on back-to-back rx_clk cycles
 can be counted as fewer beats. Isolated strays are counted exactly.
 
