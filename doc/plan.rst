@@ -901,11 +901,17 @@ and prints ``FIGURE occasion_cycles N``, the largest first-beat to last-beat
 count over the run.
 
 The timeout must fit in the same margin. A node that times out replaces the
-130-cycle round trip by TIMEOUT cycles of waiting, so its occasion takes about
-8,770 + TIMEOUT cycles. Its readout may end at most about 36 cycles after the
-next occasion starts, because the FIFO absorbs 16 beats at 2.24 core cycles a
-beat. So 8,770 + TIMEOUT must stay below 9,216 + 36, and TIMEOUT below about
-480 cycles at LANES = 4. The reset value of 400 fits.
+chain round trip by TIMEOUT cycles of waiting, so its occasion takes about
+8,808 + TIMEOUT cycles. Its readout may end at most 27.8 cycles after the next
+occasion's first beat, which is as long as the pilot FIFO covers a held
+readout (see *che_node interfaces*, section "Pilot ingress"). So 8,808 +
+TIMEOUT must stay within 9,215.9 + 27.8, and TIMEOUT at or below 435 cycles at
+LANES = 4. The reset value of 400 fits. We measured these figures in RTL
+simulation of commit 5aa6ef4, with the node as head, occasions every 4,118
+rx_clk cycles and no relay ever returned. An occasion that timed out took
+8,807.8 to 8,808.8 + TIMEOUT cycles. TIMEOUT 435 dropped none of 60 occasions
+over ten start phases, 436 dropped one occasion of six at eight of the phases,
+and 437 dropped every other occasion.
 
 Core area
 ---------
