@@ -321,8 +321,8 @@ core reset.
 
 The head sends statistics words 0 to 64 of its own sums east, one a cycle
 from the cycle its sums are ready while it holds credit, so a TIMEOUT below 66
-stops it after TIMEOUT - 1 words (none for 0). A middle node or tail treats a statistics word of occasion X by these
-rules, in this order:
+stops it after TIMEOUT - 1 words (none for 0). A middle node or tail treats a
+statistics word of occasion X by these rules, in this order:
 
 1. If the node skipped X, because the configuration it copied at X's first
    beat had ENABLE = 0, the word passes unchanged.
@@ -883,12 +883,12 @@ Where requests meet
        takes a beat 5.2 to 6.3 core cycles (4.8 to 5.7 ns) after the rx_clk
        edge that samples it at the port. Only the first four beats of an
        occasion take longer, beat 0 up to 11.3 core cycles (measured in RTL
-       simulation of commit 5aa6ef4). For word 0 that beat lies 17 beats before the
-       antenna's first beat, so a write that lands in the last 16 beats of
-       antenna a - 1 can miss antenna a. For example, a write of word 0 that
-       lands while the correlator takes beat 250 of the occasion is not used
-       by antenna 1, which read its word 0 after beat 239, and is used from
-       antenna 2 on. A write finished before the next occasion's first beat
+       simulation of commit 5aa6ef4). For word 0 that beat lies 17 beats
+       before the antenna's first beat, so a write that lands in the last 16
+       beats of antenna a - 1 can miss antenna a. For example, a write of word
+       0 that lands while the correlator takes beat 250 of the occasion is not
+       used by antenna 1, which read its word 0 after beat 239, and is used
+       from antenna 2 on. A write finished before the next occasion's first beat
        is used by that occasion throughout.
    * - AXI write to a sequence not in use
      - No effect on the occasion in progress.

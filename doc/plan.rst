@@ -350,8 +350,8 @@ reads in two consecutive cycles only when a first beat cuts an occasion just
 after a word is used up, so an AXI access waits at most two cycles. Because it
 reads one word ahead, each word is read about 16 beats before its first RE is
 needed, and word 0 of an antenna while the last 16 beats of the antenna before
-it are still arriving. A write of word 0 that lands in that window is first used by
-the antenna after next. The outcomes at the ports, with the exact read
+it are still arriving. A write of word 0 that lands in that window is first
+used by the antenna after next. The outcomes at the ports, with the exact read
 bound, are listed in *che_node interfaces*, under "Where requests meet".
 
 Chain protocol
@@ -632,10 +632,10 @@ stretch, because the core side of the same pulse is already stretched.
        STATUS, which the core domain holds.
    * - ctl
      - Returns every register but ROLE and STATUS to its reset value, so
-       ENABLE is 0.
-       The occasion in progress finishes with its shadowed configuration, and
-       no new one starts until software enables the node again. Meanwhile the
-       node keeps its role and forwards chain words unchanged.
+       ENABLE is 0. The occasion in progress finishes with its shadowed
+       configuration, and no new one starts until software enables the node
+       again. Meanwhile the node keeps its role and forwards chain words
+       unchanged.
    * - rx
      - Empties the FIFO on both sides and cuts an occasion whose ingress has
        not ended. An occasion past ingress runs on.
