@@ -1069,4 +1069,7 @@ A first beat lost to a full pilot FIFO costs every node the relay of that
 occasion, as given in the occasion framing table under `Pilot ingress`_. It
 takes a detector that holds the readout back for about a whole occasion
 period, so that one occasion is dropped and the next first beat still finds
-the FIFO full.
+the FIFO full, or a long run of one-beat occasions less than three rx_clk
+cycles apart. In RTL simulation of commit 5aa6ef4 the first such loss came
+after 25 one-beat occasions on consecutive rx_clk cycles, or 60 on every other
+cycle.

@@ -467,7 +467,8 @@ node's last occasion stays the one before. The lost occasion's words therefore
 look newer and wait at the node until its next first beat, and every node ends
 that occasion by timeout. We accept this, because it needs the detector to hold
 the readout back for about a whole occasion period, which already costs the
-occasion before it.
+occasion before it, or a pilot source that sends dozens of one-beat occasions
+in a row.
 
 Protocol models
 ---------------
