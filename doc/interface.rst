@@ -1070,6 +1070,6 @@ occasion, as given in the occasion framing table under `Pilot ingress`_. It
 takes a detector that holds the readout back for about a whole occasion
 period, so that one occasion is dropped and the next first beat still finds
 the FIFO full, or a long run of one-beat occasions less than three rx_clk
-cycles apart. In RTL simulation of commit 5aa6ef4 the first such loss came
-after 25 one-beat occasions on consecutive rx_clk cycles, or 60 on every other
-cycle.
+cycles apart. In RTL simulation of commit 5aa6ef4 a full occasion lost its
+first beat after 24 one-beat occasions on consecutive rx_clk cycles, or after
+59 on every other cycle.
