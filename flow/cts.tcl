@@ -512,6 +512,7 @@ foreach clock {ctl_clk rx_clk} {
     if {![$iterm isInputSignal]} continue
     iterm_name $iterm
   }] 0]
+  set root_buffer($clock) [lindex [split $root_input /] 0]
   lassign [pad_clock $pad_buffer [pin_location $output] [list mean_clock_arrival $clock] $core_insertion \
     -load_pins $root_input -buffer_name ${clock}_pad_buffer -net_name ${clock}_pad_net] count gap
   puts [format "%s padded with %d buffers, %.1f ps below core_clk" $clock $count $gap]
@@ -522,10 +523,50 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# small trees within the core tree's window
+# scan_clk's skew spans all three trees. Measured after legalization, the rx
+# tree of commit 5aa6ef4 (a top tree of one level, for 45 group drivers
+# against 50 before) arrived 22 ps later than while it was padded, and its
+# latest register 9.3 ps after the core tree's. The pad next to the root
+# buffer comes off again while a small tree's latest register is later than
+# 5 ps before the core tree's; one pad there is about 20 ps.
+proc latest_register_arrival {clock} {
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![regexp {^(ICG|fakeram)} [get_property [sta::Pin_instance $pin] ref_name]]} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+set small_tree_cap [expr {[latest_register_arrival core_clk] - 5.0}]
+foreach clock {ctl_clk rx_clk} {
+  set root [$block findInst $root_buffer($clock)]
+  set removed 0
+  while {[latest_register_arrival $clock] > $small_tree_cap} {
+    set pad_net [[$root findITerm A] getNet]
+    set pad [[$pad_net getFirstOutput] getInst]
+    if {![string match ${clock}_pad_buffer* [$pad getName]]} {
+      break
+    }
+    set input_net [[$pad findITerm A] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $input_net
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    estimate_parasitics -placement
+    incr removed
+  }
+  puts [format "%s: %d pads taken off, latest register %.1f ps against the cap of %.1f ps" \
+    $clock $removed [latest_register_arrival $clock] $small_tree_cap]
+}
+
 # SRAM clock pins within the core tree's skew
-# Skew within core_clk counts every sink, the SRAM clock pins too, and the
-# lead above can put an SRAM far ahead of the latest register: 90 ps in this
-# estimate on commit 72cce65 (u_pilot at 243.4 ps, registers up to 333.6 ps).
+# Skew within core_clk counts every sink, the SRAM clock pins too, and so
+# does scan_clk's over all three trees. The lead above can put an SRAM far
+# ahead of the latest register: 90 ps in this estimate on commit 72cce65
+# (u_pilot at 243.4 ps, registers up to 333.6 ps).
 # An SRAM more than skew_allowance ahead of the latest register gets pad
 # buffers ahead of the buffer that drives its clock pin, and hold repair then
 # buys back its inputs' window. The 18 ps under the 80 ps limit are left for
@@ -537,12 +578,7 @@ proc late_arrival {pin_name} {
   return [get_property [sta::find_pin $pin_name] arrival_max_rise]
 }
 
-set latest 0.0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![regexp {^(ICG|fakeram)} [get_property [sta::Pin_instance $pin] ref_name]]} {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-}
+set latest [tcl::mathfunc::max {*}[lmap clock {core_clk ctl_clk rx_clk} {latest_register_arrival $clock}]]
 set sram_floor [expr {$latest - $skew_allowance}]
 set sram_pads 0
 foreach name $srams {
