@@ -357,7 +357,10 @@ What each partner must meet follows from these two tables.
 
 The chain is level-based and needs no start-up order between nodes. A head
 leaves its west inputs unused and a tail its east inputs, by CTRL.ROLE, and
-the top ties those inputs to a constant level.
+the top ties those inputs to a constant level. A head's west receiver and a
+tail's east receiver still return a credit for every word that reaches them,
+so software may change ROLE any number of times while the chain is idle, and
+every neighbour keeps a true credit count.
 
 Modes and scan
 ==============
