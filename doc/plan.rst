@@ -824,9 +824,12 @@ every sink, the SRAM clock pins as well as flops and latches, and the port
 registers of the pilot table and the working buffers sit early in the core
 tree, so that offset alone put u_pilot 90 ps ahead of the latest register in
 the tree stage's estimate. The tree stage therefore pads any SRAM clock that
-lies more than 62 ps ahead of the latest core register, which leaves 18 ps of
-the limit for the route, and hold repair then covers the inputs of a macro
-whose offset has shrunk.
+lies more than 62 ps ahead of the latest register of any tree, which leaves
+18 ps of the limit for the route, and hold repair then covers the inputs of a
+macro whose offset has shrunk. scan_clk's skew spans all three trees, so once
+the buffers are legalized the stage also takes pads off the ctl and rx roots
+until neither tree's latest register comes later than 5 ps before the core
+tree's.
 
 Sizes and margins
 =================
