@@ -99,6 +99,44 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SRAM clocks within the skew limit, mode func only
+# Skew within a clock counts the SRAM clock pins, and the tree stage keeps
+# them within 62 ps of the latest register by its own estimate. On extracted
+# wires of run r18 u_bank0's clock, hung near the root and carried about
+# 180 um to a repeater at the macro, came 43.6 ps earlier than that estimate,
+# and the window over every sink of core_clk was 81.0 ps at SS. An SRAM clock
+# more than 70 ps ahead of the latest register of any tree gets pad buffers
+# ahead of the repeater at its pin, measured on these wires, and the hold
+# repair below then covers its inputs. The other 10 ps are left for the
+# detailed route that follows.
+if {$mode eq "func"} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {![regexp {^(ICG|fakeram)} [get_property [sta::Pin_instance $pin] ref_name]]} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set sram_floor [expr {$latest - 70.0}]
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set count 0
+    while {[get_property [get_pins $name/clk] arrival_max_rise] < $sram_floor && $count < 3} {
+      set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      set driver_input [$driver findITerm A]
+      set box [$driver_input getBBox]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins "[$driver getName]/A" \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name sram_clock_eco_buffer -net_name sram_clock_eco_net
+      [[$driver findITerm A] getNet] setSigType CLOCK
+      incr count
+    }
+    puts [format "SRAM %s clock %.1f ps with %d pads, floor %.1f ps (latest register %.1f ps)" $name \
+      [get_property [get_pins $name/clk] arrival_max_rise] $count $sram_floor $latest]
+  }
+}
+
 # Slew
 # The sign-off of run r08 found 192 pins over the kit's 0.32 ns at SS on
 # extracted wires: the scan_mode net (its AND gates at the scan outputs and
