@@ -219,3 +219,33 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,906
      - r16_hold_margin.rst
+   * - r18a
+     - ebd2393
+     - from an empty build folder on the repaired RTL, stopped in the repair before global route: the tree stage's log showed the rx tree's latest register 9.3 ps after core_clk's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,950
+     - r18_credits_fifo_skew.rst
+   * - r18
+     - dbd4fa6
+     - from an empty build folder to GDS on the repaired RTL; whole sign-off run with --record (SIGNOFF PASS, 29 passed); own checks stopped after sign-off, and our clock check on the detailed route read 81.0 ps over every sink of core_clk at SS (u_bank0's SRAM clock)
+     - +24.7 routed, extracted
+     - 0
+     - +7.47 at FF
+     - 0
+     - 0
+     - 14,950
+     - r18_credits_fifo_skew.rst
+   * - r19
+     - dbd4fa6 to the detailed route, 20168e2 from the ECO on
+     - r18's build continued from its detailed route: ECO with the SRAM clock pad (u_bank0), GDS, views, whole sign-off run with --record (SIGNOFF PASS, 29 passed); own checks in a second invocation on the same build (see the record)
+     - +24.3 routed, extracted
+     - 0
+     - +7.92 at FF
+     - 0
+     - 0
+     - 14,950
+     - r18_credits_fifo_skew.rst
