@@ -10,12 +10,20 @@ These notes give the owner of the chip top what is needed to place, power,
 clock and time the block. What happens at the ports cycle by cycle is in
 *che_node interfaces*, and the reasons behind the sizes are in *che_node plan*.
 
-These notes describe release 1.1. Its figures come from run r14, the
-closing run whose views the release carries. Run r15, a second build from a
-clean checkout on another machine, repeated each of them, and the release's
-sign-off ran on r15's build. Every figure below names the run that made it (the runs table of the
-repository gives the commit). A later run will replace them, so they are kept
-in a few tables, and the text derives from those.
+These notes describe run r19, which is not a release. Releases 1.0 and 1.1
+remain the released views in the history of the repository. After release 1.1
+the RTL changed (commit 5aa6ef4), so that chain receivers keep their credit
+account through role changes, and the pilot FIFO waits 6 core cycles instead
+of 9 after an occasion's first beat. The block was then laid out again. Run
+r18 was one ``make signoff`` from an empty build folder on commit dbd4fa6. The
+block's clock check on r18's detailed route read 81.0 ps over every sink of
+core_clk at SS, because u_bank0's SRAM clock came 43.6 ps earlier on extracted
+wires than the tree stage had estimated. Run r19 continued r18's build from
+the detailed route on commit 20168e2, whose ECO pads that SRAM clock, and the
+hand-off views are those in the views folder of r19's build. Every figure
+below names the run that made it, and a figure that r19 does not give is
+marked with the older run it comes from (the runs table of the repository
+gives the older runs' commits).
 
 Outline and pins
 ================
@@ -25,7 +33,7 @@ core sits 1.08 um inside the die on every side. Signal pins are on M4 on the
 west and east edges and on M5 on the north and south edges, each placed within
 a region that the floorplan derives from the macro positions.
 
-.. list-table:: Outline and pin regions (run r08, from the abstract LEF)
+.. list-table:: Outline and pin regions (run r19, from the abstract LEF)
    :header-rows: 1
    :widths: 24 12 10 54
 
@@ -40,15 +48,15 @@ a region that the floorplan derives from the macro positions.
    * - West, w_* (chain)
      - M4
      - 134
-     - y 113.6 to 152.0, above the west bank pair
+     - y 110.9 to 159.9, above the west bank pair
    * - East, e_* (chain)
      - M4
      - 134
-     - y 113.6 to 172.9, above the east bank pair
+     - y 112.6 to 175.4, above the east bank pair
    * - South, s_* (readout)
      - M5
      - 141
-     - x 59.1 to 156.5, between the bank pairs
+     - x 75.8 to 156.1, between the bank pairs
    * - North, pil_* (pilot)
      - M5
      - 70
@@ -67,9 +75,17 @@ a region that the floorplan derives from the macro positions.
      - x 184.3 to 266.6, east of u_work1
 
 Note that the west and east pins of two neighbouring nodes do not line up
-(the east region reaches 20 um higher), so the chain wires between nodes are
-not straight. The abstract obstructs M1 to M9 over the whole outline apart
-from the pins, so nothing of the top is routed over the block.
+(the east region reaches about 15 um higher), so the chain wires between nodes
+are not straight. The abstract obstructs M1 to M8 over the whole outline, and
+on M9 it holds only the supply straps, so nothing of the top is routed over the
+block below M9.
+
+Run r19's abstract keeps the outline of releases 1.0 and 1.1, but 463 of its
+629 pins have moved from where the releases' abstract has them (every south
+pin, 264 of the 268 west and east pins, and 58 AXI pins), so a top laid out for
+release 1.1 must be wired to the block again. The footprint check
+(``make check_footprint``) against the abstract of release 1.0 fails on run
+r19 for this reason.
 
 Power
 =====
@@ -84,7 +100,7 @@ The static drop limit of 3% of each rail is shared between the chip grid and
 the block, because their drops add. The block takes 1.5%, measured from its
 M9 pins, and the chip grid has the other 1.5% down to those pins.
 
-.. list-table:: Power and static IR drop (run r14, sign-off run, TT, workload)
+.. list-table:: Power and static IR drop (run r19, sign-off run, TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -92,13 +108,14 @@ M9 pins, and the chip grid has the other 1.5% down to those pins.
      - Value
      - Note
    * - Total power
-     - 82.7 mW
-     - of which the clock network's 1,680 cells take 11.9 mW
+     - 82.4 mW
+     - of which the clock network's 1,680 cells took 11.9 mW in run r14
+       (not measured on r19)
    * - VDD drop from the M9 pins
-     - 0.91% (6.37 mV)
+     - 0.78% (5.45 mV)
      - within the block's 1.5% share
    * - VSS drop from the M9 pins
-     - 0.68% (4.78 mV)
+     - 0.68% (4.79 mV)
      - within the share
 
 The drop was computed with ideal supplies at the M9 straps. The power comes
@@ -145,22 +162,22 @@ no offset. The top must deliver them that way. The core finds which core_clk
 edge carries a ctl_clk edge from a toggle register in the ctl domain, so
 either phase of the divider is accepted, but an offset between the two pins
 adds straight to the skew of every core-ctl crossing. Inside the block that
-skew is at most 52.2 ps between crossing flops (at FF, run r14, own clock
-check) against the specification's 80 ps. The report stage gives the worst
-slack of the crossing paths each way (run r14, lines "crossing slack"): core
-to ctl has 32.2 ps of hold at FF and 186.7 ps of setup at SS, ctl to core
-10.8 ps of hold at FF and 60.0 ps of setup at SS. An offset between the two
-pins therefore must stay under 32.2 ps with ctl_clk late and under 10.8 ps
-with ctl_clk early, and the top should keep it well inside both. The AXI
-port runs on ctl_clk itself, so the control processor's AXI manager must be
-clocked by the same ctl_clk.
+skew is at most 49.8 ps between crossing flops (at FF, run r19, own clock
+check, 1,234 pairs) against the specification's 80 ps. The report stage gives
+the worst slack of the crossing paths each way on its lines "crossing slack"
+(run r19). Core to ctl has 15.3 ps of hold (at SS, and 15.5 ps at TT and
+16.2 ps at FF) and 213.2 ps of setup at SS. Ctl to core has 13.3 ps of hold at
+FF and 97.9 ps of setup at SS. An offset between the two pins therefore must
+stay under 15.3 ps with ctl_clk late and under 13.3 ps with ctl_clk early, and
+the top should keep it well inside both. The AXI port runs on ctl_clk itself,
+so the control processor's AXI manager must be clocked by the same ctl_clk.
 
 For balancing, the top should take the mean arrival of each clock at the
 block's registers as the block's insertion delay. The port budgets below
 count from the same mean, so a top tree that gives a neighbour's registers the
 same arrival as the block's mean leaves every budget as it stands.
 
-.. list-table:: Clock arrival at the registers, in ps (run r14, routed and extracted)
+.. list-table:: Clock arrival at the registers, in ps (run r19, routed and extracted)
    :header-rows: 1
    :widths: 16 10 24 24 24
 
@@ -171,35 +188,44 @@ same arrival as the block's mean leaves every budget as it stands.
      - FF mean (earliest to latest)
    * - core_clk
      - func
-     - 269.9 (260.4 to 320.9)
-     - 216.7 (208.0 to 260.4)
-     - 189.1 (180.9 to 229.7)
+     - 266.8 (262.2 to 312.9)
+     - 213.0 (209.6 to 253.8)
+     - 185.1 (180.7 to 223.4)
    * - ctl_clk
      - func
-     - 272.4 (274.7 to 299.9)
-     - 205.4 (204.5 to 226.3)
-     - 168.1 (165.8 to 185.6)
+     - 279.0 (282.0 to 305.7)
+     - 210.5 (210.3 to 230.7)
+     - 172.3 (170.5 to 189.0)
    * - rx_clk
      - func
-     - 253.9 (267.4 to 288.3)
-     - 196.6 (205.5 to 224.4)
-     - 165.3 (171.0 to 189.9)
+     - 261.0 (274.8 to 298.9)
+     - 201.5 (209.8 to 229.9)
+     - 169.4 (174.5 to 193.0)
    * - scan_clk
      - shift
-     - 281.3 (274.4 to 334.9)
-     - 223.9 (215.2 to 270.7)
-     - 193.8 (174.3 to 237.9)
+     - 278.9 (276.9 to 327.6)
+     - 221.1 (220.4 to 264.6)
+     - 190.6 (179.0 to 232.0)
 
 The means come from the flow's report stage (lines "mean insertion" of
 reports/final_func.rpt and final_shift.rpt) and are taken midway between the
-early and late arrival of each register. The earliest and latest arrivals
-come from the block's own clock check, which takes the late arrival of flops
-and latches only (the SRAM clock pins hang about 30 to 50 ps earlier on
-purpose). The two come from different scripts, which is why a mean can lie
-below its earliest arrival. scan_clk's latest arrival at SS is 334.9 ps in
-run r14, within the specification's 350 ps insertion limit. That figure
-includes the scan_clk port buffer (a BUFx6f of SLVT), which sits ahead of the
-three root muxes.
+early and late arrival of each register. The earliest and latest arrivals are
+those of the flops and latches (late arrival) in the block's own clock check.
+For core_clk and scan_clk, whose SRAM clock pins the check counts as well, the
+earliest is the latest less the window over the registers that the check
+gives. The two come from different scripts, which is why a mean can lie below
+its earliest arrival. The seven SRAM clock pins hang ahead of their port
+registers on purpose. They see core_clk at 252.5 to 288.5 ps at SS, 192.7 to
+221.2 ps at TT and 158.6 to 183.5 ps at FF, and scan_clk at 267.1 to
+303.2 ps, 203.5 to 232.0 ps and 167.2 to 192.1 ps (run r19).
+
+The clock check now judges skew over every sink, the SRAM clock pins
+included. Over every sink the window is at most 64.8 ps (core_clk and
+scan_clk at FF), and over the registers alone at most 53.0 ps (scan_clk at
+FF), both within the specification's 80 ps (run r19). scan_clk's latest
+arrival at SS is 327.6 ps in run r19, within the specification's 350 ps
+insertion limit. That figure includes the scan_clk port buffer (a BUFx6f of
+SLVT), which sits ahead of the three root muxes.
 
 Clock-gate enables from ctl_clk
 -------------------------------
@@ -210,17 +236,16 @@ the ctl tree takes its enable from core_clk. Each clock gate (ICGx8DC) drives
 the BUFx12f leaf buffers of its registers and captures its enable in its own
 latch at its clock pin. That pin sees core_clk earlier than the registers do,
 by the delay of the gate and of a leaf buffer, so the block's own clock check
-finds up to 69.8 ps between a launching ctl_clk register and its gate (at SS,
-run r14, row core_ctl_gate_enable, 60 pairs). The check reports these pairs
-without holding them to the 80 ps skew limit, which applies to crossing
-flops. What matters is the slack of these paths, which sign-off times like
-any other.
+finds up to 71.5 ps between a launching ctl_clk register and its gate (at SS,
+run r19, row core_ctl_gate_enable, 57 pairs, worst from cfg_role[0]). The
+check holds these pairs to the same 80 ps limit as crossing flops, and every
+pair meets it. Sign-off times the slack of these paths like any other.
 
 If ctl_clk reaches its pin later than core_clk, the offset comes off the setup
 slack of these paths, and if it arrives earlier, off their hold slack. The
 crossing lines of the report stage cover every path from one clock to the
-other, the gate enables included, so the limits given above (32.2 ps with
-ctl_clk late and 10.8 ps with ctl_clk early, run r14) already hold for the
+other, the gate enables included, so the limits given above (15.3 ps with
+ctl_clk late and 13.3 ps with ctl_clk early, run r19) already hold for the
 gates. The clock gates therefore add no limit of their own.
 
 Interfaces and port budgets
@@ -279,7 +304,7 @@ The slack inside the block against these budgets tells the top how much room
 the block leaves. Setup is at SS with 5% OCV and hold is the worst of SS, TT
 and FF, in mode func (shift for the scan ports).
 
-.. list-table:: Worst slack at the port registers, in ps (run r14, report stage on the routed block)
+.. list-table:: Worst slack at the port registers, in ps (run r19, report stage on the routed block)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -289,70 +314,72 @@ and FF, in mode func (shift for the scan ports).
      - Hold, inputs (FF)
      - Hold, outputs (FF)
    * - West chain
-     - 228.1
-     - 194.0
-     - 30.6
-     - 28.6
+     - 262.1
+     - 150.9
+     - 23.6
+     - 36.8
    * - East chain
-     - 228.3
-     - 212.0
-     - 29.8
-     - 38.1
+     - 244.8
+     - 144.7
+     - 24.5
+     - 41.6
    * - South readout
-     - 63.2 (s_est_ready)
-     - 212.8
-     - 19.5
-     - 41.1
+     - 44.6 (s_est_ready)
+     - 260.5
+     - 40.2
+     - 43.0
    * - North pilot
-     - 890.1
+     - 861.0
      -
-     - 24.4
+     - 24.0
      -
    * - North control
-     - 554.8
-     - 717.5
-     - 19.2
-     - 46.2
+     - 576.8
+     - 726.3
+     - 21.9
+     - 45.7
    * - Scan
-     - 3,563.8
-     - 3,639.6
-     - 31.7
-     - 25.9
+     - 3,554.9
+     - 3,627.7
+     - 22.3
+     - 47.6
 
 The report stage of the flow (``make pnr_report``) writes these figures for
 every corner into reports/final_func.rpt and final_shift.rpt of the build,
 on the lines that begin with "port slack". The flow repairs hold at the port
-registers to at least 6 ps after routing (20 ps on global route wires), so
-that the top, which times the block from its views, keeps that margin for
-the few ps that its own timing may read worse; the smallest hold slack at a
-port register in run r14 is 19.2 ps.
+registers to 20 ps on global route wires, and its ECO on extracted wires to
+22 ps (10 ps elsewhere in the block), so that the top, which times the block
+from its views, keeps a margin for the few ps that its own timing may read
+worse. The ECO's own detailed route follows that repair and can take a little
+of it back. The smallest hold slack at a port register in run r19 is 21.9 ps
+(the AXI inputs at FF).
 
 What each partner must meet follows from these two tables.
 
 * **Neighbour nodes.** Both ends of a chain link are che_node, so what the
   top controls is the wire between the pins and the clock offset between the
-  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 212.0 =
-  312.1 ps after the edge, and a west input may arrive as late as 360 + 228.1
-  = 588.1 ps, so the wire from an east pin to the next node's west pin may
-  take about 276 ps at SS. West outputs leave by 909.09 - 25 - 360 - 194.0 =
-  330.1 ps and east inputs are needed by 360 + 228.3 = 588.3 ps, so the wire
+  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 144.7 =
+  379.4 ps after the edge, and a west input may arrive as late as 360 + 262.1
+  = 622.1 ps, so the wire from an east pin to the next node's west pin may
+  take about 243 ps at SS. West outputs leave by 909.09 - 25 - 360 - 150.9 =
+  373.2 ps and east inputs are needed by 360 + 244.8 = 604.8 ps, so the wire
   back from a west pin to the east pin of the node before may take about
-  258 ps (all from run r14). These figures count the setup uncertainty in
+  232 ps (all from run r19). These figures count the setup uncertainty in
   both blocks and are therefore about 25 ps short. For hold, any offset
   between the core_clk arrivals of two neighbours must stay below the sum of
   the output margin of one and the input margin of the other (at least
-  29.8 + 28.6 ps at FF in run r14).
-* **MIMO detector.** s_est_ready has 63.2 ps of setup slack left inside the
+  36.8 + 24.5 ps, west output to east input, at FF in run r19).
+* **MIMO detector.** s_est_ready has 44.6 ps of setup slack left inside the
   block, so the detector must drive it to the pin within the 450 ps input
   budget with little to spare. The outputs leave their pins by
-  909.09 - 25 - 450 - 212.8 = 221.3 ps after the edge. The detector's own hold
-  requirement must fit within the 41.1 ps output margin.
+  909.09 - 25 - 450 - 260.5 = 173.6 ps after the edge. The detector's own hold
+  requirement must fit within the 43.0 ps output margin.
 * **Front end.** pil_* must reach the pins within 815 ps of the rx_clk edge
-  at the block's port registers and must not change more than 24.4 ps before
+  at the block's port registers and must not change more than 24.0 ps before
   it. The front end's launching flops and the block therefore need the same
   rx_clk arrival, or the difference must come out of these figures.
 * **AXI manager.** Its signals must reach the pins within 820 ps of the
-  ctl_clk edge and must not change more than 19.2 ps before it, and it must
+  ctl_clk edge and must not change more than 21.9 ps before it, and it must
   capture the block's outputs within the 820 ps output budget.
 
 The chain is level-based and needs no start-up order between nodes. A head
@@ -385,13 +412,13 @@ Modes and scan
 
 The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. Every
 scan_in enters through a port buffer, and every scan_out leaves through an AND
-with scan_mode. The chains hold 20,197 scan flops and 12 lockup latches
-(DLLx1), 1,262 to 1,263 flops a chain, stitched by location (run r15). Only the ten flops of
-the reset synchronizers are left out of scan. scan_mode is static within a
-test, and scan_en and the scan data are timed against scan_clk at 200 MHz. The
-tester holds the functional inputs steady during shift. The scan shift
-simulation of the block holds the functional clocks low and the three resets
-high, and that is the state to give them.
+with scan_mode. The chains hold 20,196 scan flops and 11 lockup latches
+(DLLx1), 1,262 to 1,263 flops a chain, stitched by location (run r19). Only
+the ten flops of the reset synchronizers are left out of scan. scan_mode is
+static within a test, and scan_en and the scan data are timed against scan_clk
+at 200 MHz. The tester holds the functional inputs steady during shift. The
+scan shift simulation of the block holds the functional clocks low and the
+three resets high, and that is the state to give them.
 
 Only the two modes above are timed. A capture cycle (scan_mode = 1,
 scan_en = 0) has no constraints of its own and was not timed.
@@ -455,7 +482,7 @@ from the routed database, and ``make hold_view`` adds the hold report once
      - che_node.spef
      - OpenROAD's extraction with the kit's rules
    * - Constraints
-     - func.sdc, shift.sdc
+     - che_node_func.sdc, che_node_shift.sdc
      - the block's constraints for the two modes
    * - Hold report
      - che_node_hold.rpt
@@ -468,44 +495,53 @@ from the routed database, and ``make hold_view`` adds the hold report once
    * - View
      - Run
    * - GDS, abstract, Liberty, netlist, SPEF, constraints
-     - run r14's routed database, which its ECO stage passed through with no
-       cell changed, and which ended in SIGNOFF PASS (setup +2.6 ps at SS,
-       hold +0.1 ps, no pin over the slew limit)
+     - run r19's routed database after its ECO (one pad on u_bank0's SRAM
+       clock, 62 hold buffers in func and 2 in shift) and the ECO's detailed
+       route. Its sign-off ended in SIGNOFF PASS with 29 checks passed (setup
+       +24.3 ps at SS, hold +7.92 ps at FF in shift, no pin over the slew or
+       capacitance limit).
    * - Hold report
-     - run r14: 1.54% of standard-cell area (2,659 cells, 271.38 um2) in every
+     - run r19: 1.50% of standard-cell area (2,594 cells, 264.74 um2) in every
        mode and corner, under the 8% limit, every class within its plan share
 
 The view check (``make check_views``) compares the LEF with the database and
 each Liberty's setup, hold and clock-to-output arcs with timing of the routed
-block, within 1 ps or 1%. On run r14 every arc met that tolerance; the largest
-difference is the clock-to-output of w_link_up at FF, 3.05 ps (view 369.63 ps,
-block 372.68 ps, 0.82%). The port drives some of its own wire, which the Liberty
-table takes as a lumped load. On run r09 the same arc missed the tolerance by
-0.02 ps, which is the failure that the check was seen to give. The hand-off
-SDC of each mode is written out resolved and reads in a plain OpenSTA session
-without a warning, with the same worst paths as the block's own report stage.
+block, within 1 ps or 1%. On run r19 every arc met that tolerance, and the
+largest difference is the clock-to-output of e_link_up at FF, 3.30 ps (view
+400.02 ps, block 403.32 ps, 0.82%). The port drives some of its own wire,
+which the Liberty table takes as a lumped load. Such an arc missed the
+tolerance on run r09 (w_link_up, by 0.02 ps) and on run r17 (e_stat_data[50]
+at FF, 3.13 ps or 1.19%). On run r19 the hand-off SDC of each mode is written
+out resolved and reads in a plain OpenSTA session without a warning, with the
+same worst paths as the block's own report stage.
 
 Shift timing behind the clock gates
 ===================================
 
-With scan_en held at 1 on its port, as the shift constraints have it,
-OpenSTA disables the rising clock arc of the kit's clock gates, so the
-flow's own shift sessions move the constant to the scan flops' SE pins. The
-sign-off run times those registers in shift as it stands. On run r15 it
-clocked all 16,536 registers behind the 248 gates by scan_clk at every
-corner, and timed 33,065 hold endpoints on them, 16,529 of them SI pins.
-Its worst shift hold path at FF runs from ls_data[242] to
-u_bank_arbiter.queue_data[1][114], both behind gates, with the clock edge
-through both.
+With scan_en held at 1 on its port, as the shift constraints have it, OpenSTA
+disables the rising clock arc of the kit's clock gates, so the flow's own
+shift sessions move the constant to the scan flops' SE pins. The sign-off run
+times those registers in shift as it stands. On run r19 it clocked all 16,526
+registers behind the 227 gates by scan_clk at every corner, and timed 33,047
+hold endpoints on them, 16,521 of them SI pins. Its worst shift hold path at
+FF between gated registers runs from u_power_sums.tap_sum[1396] to
+tap_sum[1444] (9.95 ps), with the clock edge through both gates. The worst
+shift hold path at FF of all (7.92 ps) runs from the rx tree to the core tree
+into the first stage of a pilot FIFO pointer synchronizer
+(u_pil_fifo.u_wr_gray_sync.sync_q1[4]). The func constraints take every Gray
+pointer path out of hold timing, and the ECO's shift session repairs hold only
+on the scan paths, so neither session repairs this one.
 
 What was not checked
 ====================
 
-* Hold inside the block carries no margin beyond sign-off's (worst +0.1 ps at
-  FF in run r14), and the tool notes on closing record hold 4 to 6 ps worse
-  when a top is timed flat. A top timed flat is therefore likely to find hold
-  paths inside the block to repair, and a flat top timing must be run before
-  tape-out.
+* The ECO repairs hold on extracted wires to 10 ps inside the block and to
+  22 ps at the port registers, for a top that times the block flat (the tool
+  notes on closing record hold 4 to 6 ps worse there). Its own detailed route
+  comes after the repair. Sign-off's worst hold in run r19 is 7.92 ps, at FF
+  in shift on the pointer synchronizer named above, and every other path has
+  at least 9.95 ps. No top was timed flat, and a flat top timing must be run
+  before tape-out.
 * The abstract was not tried in a top placement, and the GDS holds no SRAM
   layout.
 * The wire budgets between nodes above are derived from the block's slacks,
