@@ -20,10 +20,9 @@ block's clock check on r18's detailed route read 81.0 ps over every sink of
 core_clk at SS, because u_bank0's SRAM clock came 43.6 ps earlier on extracted
 wires than the tree stage had estimated. Run r19 continued r18's build from
 the detailed route on commit 20168e2, whose ECO pads that SRAM clock, and the
-hand-off views are those in the views folder of r19's build. Every figure
-below names the run that made it, and a figure that r19 does not give is
-marked with the older run it comes from (the runs table of the repository
-gives the older runs' commits).
+hand-off views are r19's. Every figure below names the run that made it,
+and a figure that r19 does not give is marked with the older run it comes
+from (the runs table of the repository gives each run's commit).
 
 Outline and pins
 ================
@@ -81,7 +80,7 @@ on M9 it holds only the supply straps, so nothing of the top is routed over the
 block below M9.
 
 Run r19's abstract keeps the outline of releases 1.0 and 1.1, but 463 of its
-629 pins have moved from where the releases' abstract has them (every south
+627 signal pins have moved from where the releases' abstract has them (every south
 pin, 264 of the 268 west and east pins, and 58 AXI pins), so a top laid out for
 release 1.1 must be wired to the block again. The footprint check
 (``make check_footprint``) against the abstract of release 1.0 fails on run
@@ -109,8 +108,8 @@ M9 pins, and the chip grid has the other 1.5% down to those pins.
      - Note
    * - Total power
      - 82.4 mW
-     - of which the clock network's 1,680 cells took 11.9 mW in run r14
-       (not measured on r19)
+     - of which the clock network's 1,602 cells take 11.6 mW
+       (``make clock_power``)
    * - VDD drop from the M9 pins
      - 0.78% (5.45 mV)
      - within the block's 1.5% share
