@@ -39,8 +39,6 @@ export MACRO_HALO = 1.0
 export BANK_CHANNEL = 16.2
 export WORK_CHANNEL = 32.4
 export MIN_ROW_WIDTH = 14
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
 
 # taps and power grid
 export TAP_DISTANCE = 25

@@ -135,9 +135,8 @@ foreach {gap size} $gaps {
   }
 }
 
-# pins by edge, reordered once cells are placed
+# pins at release 1.0's positions
 source $root/flow/pins.tcl
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # report
 set report [open $reports/floorplan.rpt w]

@@ -70,10 +70,10 @@ $(1): $(CHE_RESULTS)/$(4)
 endef
 
 $(eval $(call openroad_stage,scan,$(CHE_RESULTS)/1_2_yosys.v,,2_1_scan.odb,floorplan))
-$(eval $(call openroad_stage,floorplan,$(CHE_RESULTS)/2_1_scan.odb,$(CHE_ROOT)/flow/pins.tcl,2_2_floorplan.odb,taps and power grid))
+$(eval $(call openroad_stage,floorplan,$(CHE_RESULTS)/2_1_scan.odb,$(CHE_ROOT)/flow/pins.tcl $(CHE_ROOT)/flow/pin_positions.tsv,2_2_floorplan.odb,taps and power grid))
 $(eval $(call openroad_stage,tapcell,$(CHE_RESULTS)/2_2_floorplan.odb,,2_3_tapcell.odb,placement))
 $(eval $(call openroad_stage,pdn,$(CHE_RESULTS)/2_3_tapcell.odb,,2_4_pdn.odb,placement))
-$(eval $(call openroad_stage,global_place,$(CHE_RESULTS)/2_4_pdn.odb,$(CHE_SDC) $(CHE_ROOT)/flow/pins.tcl,3_1_global_place.odb,routing))
+$(eval $(call openroad_stage,global_place,$(CHE_RESULTS)/2_4_pdn.odb,$(CHE_SDC),3_1_global_place.odb,routing))
 $(eval $(call openroad_stage,detail_place,$(CHE_RESULTS)/3_1_global_place.odb,$(CHE_SDC),3_2_detail_place.odb,routing))
 $(eval $(call openroad_stage,scan_stitch,$(CHE_RESULTS)/3_2_detail_place.odb,$(CHE_ROOT)/flow/scan_common.tcl,3_3_scan.odb,routing))
 

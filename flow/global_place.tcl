@@ -37,11 +37,6 @@ if {[llength $port_buffers] != 1} {
 }
 [lindex $port_buffers 0] swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 
-# pins in their regions, ordered by a first placement without them
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-source $root/flow/pins.tcl
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
-
 # placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
