@@ -775,6 +775,11 @@ channel in front of it for its port registers and hold buffers.
 
 At about 212 um for north and south and 141 um for west and east, the pin
 pitch is near 1 um on every edge, far coarser than the routing pitch.
+Release 1.0 fixed the order and place of every pin, since a top places the
+block by that footprint. The floorplan stage takes each signal pin's layer,
+centre and size from a table of release 1.0's abstract
+(flow/pin_positions.tsv) instead of letting the pin placer order the pins by
+a placement of the netlist, which moved 463 pins after an RTL change.
 
 The macros fit the planned outline of about 212 x 141 um as follows. A bank
 pair with a 15 um channel is about 2 x 16.72 + 15 = 48 um wide and 84 um tall.
