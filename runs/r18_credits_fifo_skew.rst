@@ -295,9 +295,10 @@ What failed or went unchecked
   1.0's, but 463 pins sit elsewhere along their edges, up to 40.7 um
   (e_thr_data[40]). flow/pins.tcl gives each interface a region and the pin
   placer orders the pins inside it by a first placement of the netlist,
-  which 5aa6ef4 changed. Taking the positions from release 1.0's abstract
-  needs a run of the whole flow from the floorplan. It stands in
-  signoff/pending.
+  which 5aa6ef4 changed. Commit 04b844c takes every pin's position from
+  release 1.0's abstract instead (flow/pin_positions.tsv), and on r18's scan
+  netlist its floorplan stage put all 627 pins there, but no run of the whole
+  flow has used it yet. The miss stands in signoff/pending.
 * r19 spans two flows (dbd4fa6 up to the detailed route, 20168e2 from the
   ECO on), its own checks ran in a second invocation, and no second clean
   build was made, so it is not a release.
