@@ -89,6 +89,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design_2.rpt
 
+# Setup again, after that slew repair. In run r20 the slew repair above also
+# mended one fanout miss, on a buffered net of the FFT's twiddle register
+# cos1[8], with a BUFx2 on 40 loads (220 ps slew, 98 ps at SS on global-route
+# wires, read on the stage's database). The stage then ended at -78.4 ps
+# of setup against +15.1 ps after the setup repair, the ECO's setup repair
+# on extracted wires reached +6.7 ps, and sign-off read -16.4 ps on three
+# FFT lane endpoints. This pass repairs to the first pass's 15 ps margin,
+# and the hold repair below keeps 10 ps of it.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup_2.rpt
+
 # Hold once more, on the final global route. In the first trial of the
 # leaf-buffer trees the incremental routes after the hold repair took the
 # worst hold from 14.0 to 3.7 ps on global-route wires.
