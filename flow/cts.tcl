@@ -540,27 +540,106 @@ proc latest_register_arrival {clock} {
   return $latest
 }
 
+# Takes the pad next to a small tree's root buffer off, if there is one.
+proc take_root_pad_off {clock} {
+  global block root_buffer
+  set root [$block findInst $root_buffer($clock)]
+  set pad_net [[$root findITerm A] getNet]
+  set pad [[$pad_net getFirstOutput] getInst]
+  if {![string match ${clock}_pad_buffer* [$pad getName]]} {
+    return 0
+  }
+  set input_net [[$pad findITerm A] getNet]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $input_net
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  estimate_parasitics -placement
+  return 1
+}
+
 set small_tree_cap [expr {[latest_register_arrival core_clk] - 5.0}]
 foreach clock {ctl_clk rx_clk} {
-  set root [$block findInst $root_buffer($clock)]
   set removed 0
   while {[latest_register_arrival $clock] > $small_tree_cap} {
-    set pad_net [[$root findITerm A] getNet]
-    set pad [[$pad_net getFirstOutput] getInst]
-    if {![string match ${clock}_pad_buffer* [$pad getName]]} {
+    if {![take_root_pad_off $clock]} {
       break
     }
-    set input_net [[$pad findITerm A] getNet]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $input_net
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $pad_net
-    estimate_parasitics -placement
     incr removed
   }
   puts [format "%s: %d pads taken off, latest register %.1f ps against the cap of %.1f ps" \
     $clock $removed [latest_register_arrival $clock] $small_tree_cap]
 }
+
+# Core-ctl pairs: each crossing flop against the registers of the other clock
+# that launch into it, and each core_clk clock gate, whose latch captures its
+# enable at the gate's clock pin, against the ctl_clk registers that launch
+# the enable. Returns the worst skew of the gate pairs and of the crossing
+# flops, with the worst gate pair's names. Shift paths through the chain are
+# no crossing.
+proc core_ctl_pairs {} {
+  set gate_worst 0.0
+  set gate_pair none
+  set crossing_worst 0.0
+  foreach {from to} {core_clk ctl_clk ctl_clk core_clk} {
+    set captures {}
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend captures [get_property $path_end endpoint] [get_property $path_end endpoint_clock_pin]
+    }
+    foreach {end_pin capture_pin} $captures {
+      set capture [get_property $capture_pin arrival_max_rise]
+      set gate [string match ICG* [get_property [sta::Pin_instance $end_pin] ref_name]]
+      foreach start [get_fanin -to $end_pin -startpoints_only -flat -trace_arcs enabled] {
+        if {[sta::Pin_is_top_level_port $start]} {
+          continue
+        }
+        set launch_cell [sta::Pin_instance $start]
+        set clock_pin [get_pins -quiet [get_full_name $launch_cell]/CLK]
+        if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne $from} {
+          continue
+        }
+        if {[sta::Pin_port_name $end_pin] eq "SI" || [string match DLL* [get_property $launch_cell ref_name]]} {
+          continue
+        }
+        set skew [expr {abs($capture - [get_property $clock_pin arrival_max_rise])}]
+        if {$gate && $skew > $gate_worst} {
+          set gate_worst $skew
+          set gate_pair "[get_full_name $launch_cell] to [get_full_name [sta::Pin_instance $end_pin]]"
+        } elseif {!$gate} {
+          set crossing_worst [expr {max($crossing_worst, $skew)}]
+        }
+      }
+    }
+  }
+  return [list $gate_worst $crossing_worst $gate_pair]
+}
+
+# Clock-gate enables from ctl_clk
+# The enables of the core_clk clock gates come from ctl_clk registers
+# (cfg_role and the other settings), and a gate's clock pin sits a gate and
+# a leaf buffer ahead of its registers. The ctl tree, padded to the core
+# tree's mean, then ends late against the gates. Run r20 read the worst pair
+# at 65.2 ps in this estimate and 87.9 ps routed, over the 80 ps limit: the
+# gates' clock pins came up to 28.3 ps earlier routed than in this estimate,
+# and the ctl registers 2.5 ps. Pads come off the ctl root while the worst
+# gate pair is over gate_allowance, which leaves 32 ps for the route, and
+# only while the worst crossing flop pair stays under that allowance, since
+# a pad taken off moves every ctl register about 20 ps earlier.
+set gate_allowance 48.0
+set removed 0
+lassign [core_ctl_pairs] gate_worst crossing_worst gate_pair
+puts [format "core-ctl pairs before: clock-gate enables %.1f ps (%s), crossing flops %.1f ps" \
+  $gate_worst $gate_pair $crossing_worst]
+while {$gate_worst > $gate_allowance && $crossing_worst < $gate_allowance - 20.0} {
+  if {![take_root_pad_off ctl_clk]} {
+    break
+  }
+  incr removed
+  lassign [core_ctl_pairs] gate_worst crossing_worst gate_pair
+}
+puts [format "ctl_clk: %d pads taken off for the clock-gate enables: gate pairs %.1f ps (%s), crossing flops %.1f ps, latest register %.1f ps" \
+  $removed $gate_worst $gate_pair $crossing_worst [latest_register_arrival ctl_clk]]
 
 # SRAM clock pins within the core tree's skew
 # Skew within core_clk counts every sink, the SRAM clock pins too, and so
