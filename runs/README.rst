@@ -249,3 +249,23 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,950
      - r18_credits_fifo_skew.rst
+   * - r20
+     - c7f6280 to the views, 002a1d8 (same flow) for sign-off and checks
+     - from an empty build folder to GDS with every pin at release 1.0's position; whole sign-off run (SIGNOFF FAIL: slack, three FFT lane endpoints); own checks all pass but the clock check (clock-gate enable pair 87.9 ps at SS); footprint passes
+     - -16.4 routed, extracted
+     - 0.04
+     - +8.13 at FF
+     - 0
+     - 0
+     - 14,950
+     - r20_pins_gate_pairs.rst
+   * - r21
+     - 6dd8fd2
+     - r20's build continued from its global route with the second setup repair; stopped in the global route's first hold repair, since its clock trees were r20's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,950
+     - r20_pins_gate_pairs.rst
