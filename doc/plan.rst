@@ -834,7 +834,14 @@ lies more than 62 ps ahead of the latest register of any tree, which leaves
 macro whose offset has shrunk. scan_clk's skew spans all three trees, so once
 the buffers are legalized the stage also takes pads off the ctl and rx roots
 until neither tree's latest register comes later than 5 ps before the core
-tree's.
+tree's. The ctl tree, padded to the core tree's mean, ends late against the
+core clock gates, whose clock pins sit a gate and a leaf buffer ahead of
+their registers. The routed gates' clock pins also came up to 28 ps earlier
+than the stage's estimate in run r20, while the ctl registers moved less
+than 3 ps. Pads therefore come off the ctl root while a clock-gate enable
+pair is over 48 ps in the estimate, which leaves 32 ps of the limit for the
+route, as long as the crossing flop pairs stay under 28 ps, since each pad
+moves every ctl register about 20 ps.
 
 Sizes and margins
 =================
