@@ -43,10 +43,12 @@ FORCE:
 $(CHE_STAMPS)/synth.sum: FORCE
 	$(call update_stamp,$(CHE_VERILOG) $(CHE_ROOT)/flow/synth.tcl,$(CHE_VERILOG) $(call config_before,floorplan))
 
+# do-yosys reads do-yosys-canonicalize's output, and the platform's Makefile
+# gives the two no order, so they run one at a time under make -j as well.
 $(CHE_RESULTS)/1_2_yosys.v: $(CHE_STAMPS)/synth.sum
 	$(if $(filter %.sv,$(CHE_VERILOG)),,$(error no RTL to synthesize, design.json is missing or lists no files))
 	rm -f $(CHE_RESULTS)/1_1_yosys_canonicalize.rtlil $(CHE_RESULTS)/clock_period.txt
-	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CHE_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CHE_BUILD) \
 	  RESULTS_DIR=$(CHE_RESULTS) LOG_DIR=$(CHE_LOGS) REPORTS_DIR=$(CHE_REPORTS) \
 	  OBJECTS_DIR=$(CHE_BUILD)/objects NUM_CORES=$(FLOW_THREADS) \
