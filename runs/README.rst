@@ -269,3 +269,13 @@ synthesis. A record of each run that decided something is beside this file.
      - 
      - 14,950
      - r20_pins_gate_pairs.rst
+   * - r22
+     - c7f6280 to detailed placement (r20's stages), 44038a2 from the tree stage on
+     - r20's build continued from the tree stage with one ctl root pad off for the clock-gate enables and the second setup repair at global route; GDS, views, whole sign-off run with --record (SIGNOFF PASS, 29 passed) and own checks, all pass (footprint included)
+     - +21.2 routed, extracted
+     - 0
+     - +7.32 at FF
+     - 0
+     - 0
+     - 14,950
+     - r20_pins_gate_pairs.rst
