@@ -124,8 +124,9 @@ passed with every figure:
    CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps
 
 The ECO started at +20.2 ps of setup on extracted wires, so its setup repair
-had nothing to do, and it needed no SRAM clock pad. It placed 15 hold
-buffers in func and 10 in shift. The ECO route took 25 min 28 s (745,695 um,
+had nothing to do, and it needed no SRAM clock pad. It added 77 hold
+buffers in func (the repair's own summary line reads 15, since its buffer
+count restarts during the table) and 10 in shift. The ECO route took 25 min 28 s (745,695 um,
 no violation) with a peak of 19.7 GB.
 
 r22 ended in SIGNOFF PASS with 29 checks passed, and with --record it wrote
@@ -236,10 +237,10 @@ Before and after
      - 64.8 ps (53.0)
      - 69.8 ps (69.5)
      - 65.3 ps (65.3)
-   * - hold buffers in the ECO, func and shift
-     - 62 and 2, one SRAM clock pad
-     - 96 and 4
-     - 15 and 10
+   * - cells added or resized by the ECO, func and shift
+     - 63 and 2, one of them an SRAM clock pad
+     - 99 and 4
+     - 77 and 10
    * - hold repair cells (own check)
      - 1.50%
      - 1.64%
