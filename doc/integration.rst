@@ -10,19 +10,21 @@ These notes give the owner of the chip top what is needed to place, power,
 clock and time the block. What happens at the ports cycle by cycle is in
 *che_node interfaces*, and the reasons behind the sizes are in *che_node plan*.
 
-These notes describe run r19, which is not a release. Releases 1.0 and 1.1
+These notes describe run r22, which is not a release. Releases 1.0 and 1.1
 remain the released views in the history of the repository. After release 1.1
 the RTL changed (commit 5aa6ef4), so that chain receivers keep their credit
 account through role changes, and the pilot FIFO waits 6 core cycles instead
 of 9 after an occasion's first beat. The block was then laid out again. Run
-r18 was one ``make signoff`` from an empty build folder on commit dbd4fa6. The
-block's clock check on r18's detailed route read 81.0 ps over every sink of
-core_clk at SS, because u_bank0's SRAM clock came 43.6 ps earlier on extracted
-wires than the tree stage had estimated. Run r19 continued r18's build from
-the detailed route on commit 20168e2, whose ECO pads that SRAM clock, and the
-hand-off views are r19's. Every figure below names the run that made it,
-and a figure that r19 does not give is marked with the older run it comes
-from (the runs table of the repository gives each run's commit).
+r20 was one ``make signoff`` from an empty build folder on commit c7f6280,
+whose floorplan places every signal pin at release 1.0's position. Its
+sign-off failed on setup (-16.4 ps), and the block's clock check failed on a
+clock-gate enable pair at 87.9 ps. Run r22 copied r20's build and continued
+from the tree stage on commit 44038a2. Its flow repairs setup once more after
+the global route's last slew repair, and its tree stage takes pads off the ctl
+root while a core-ctl clock-gate enable pair is over 48 ps. The hand-off views
+are r22's. Every figure below names the run that made it, and a figure that
+r22 does not give is marked with the older run it comes from (the runs table
+of the repository gives each run's commit).
 
 Outline and pins
 ================
@@ -32,7 +34,7 @@ core sits 1.08 um inside the die on every side. Signal pins are on M4 on the
 west and east edges and on M5 on the north and south edges, each placed within
 a region that the floorplan derives from the macro positions.
 
-.. list-table:: Outline and pin regions (run r19, from the abstract LEF)
+.. list-table:: Outline and pin regions (run r22, from the abstract LEF)
    :header-rows: 1
    :widths: 24 12 10 54
 
@@ -47,15 +49,15 @@ a region that the floorplan derives from the macro positions.
    * - West, w_* (chain)
      - M4
      - 134
-     - y 110.9 to 159.9, above the west bank pair
+     - y 112.9 to 151.9, above the west bank pair
    * - East, e_* (chain)
      - M4
      - 134
-     - y 112.6 to 175.4, above the east bank pair
+     - y 113.2 to 172.8, above the east bank pair
    * - South, s_* (readout)
      - M5
      - 141
-     - x 75.8 to 156.1, between the bank pairs
+     - x 60.9 to 156.3, between the bank pairs
    * - North, pil_* (pilot)
      - M5
      - 70
@@ -74,17 +76,17 @@ a region that the floorplan derives from the macro positions.
      - x 184.3 to 266.6, east of u_work1
 
 Note that the west and east pins of two neighbouring nodes do not line up
-(the east region reaches about 15 um higher), so the chain wires between nodes
+(the east region reaches about 20 um higher), so the chain wires between nodes
 are not straight. The abstract obstructs M1 to M8 over the whole outline, and
 on M9 it holds only the supply straps, so nothing of the top is routed over the
 block below M9.
 
-Run r19's abstract keeps the outline of releases 1.0 and 1.1, but 463 of its
-627 signal pins have moved from where the releases' abstract has them (every south
-pin, 264 of the 268 west and east pins, and 58 AXI pins), so a top laid out for
-release 1.1 must be wired to the block again. The footprint check
-(``make check_footprint``) against the abstract of release 1.0 fails on run
-r19 for this reason.
+Run r22's abstract is identical to the abstract of releases 1.0 and 1.1,
+because the floorplan now places every signal pin at release 1.0's position.
+Its outline and all 627 signal pins stand where they stood, so a top laid out
+for either release connects to the block without new wiring. The footprint
+check (``make check_footprint``) against the abstract of release 1.0 passes on
+run r22.
 
 Power
 =====
@@ -99,7 +101,7 @@ The static drop limit of 3% of each rail is shared between the chip grid and
 the block, because their drops add. The block takes 1.5%, measured from its
 M9 pins, and the chip grid has the other 1.5% down to those pins.
 
-.. list-table:: Power and static IR drop (run r19, sign-off run, TT, workload)
+.. list-table:: Power and static IR drop (run r22, sign-off run, TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -107,14 +109,14 @@ M9 pins, and the chip grid has the other 1.5% down to those pins.
      - Value
      - Note
    * - Total power
-     - 82.4 mW
-     - of which the clock network's 1,602 cells take 11.6 mW
+     - 82.1 mW
+     - of which the clock network's 1,578 cells take 11.4 mW
        (``make clock_power``)
    * - VDD drop from the M9 pins
-     - 0.78% (5.45 mV)
+     - 0.89% (6.24 mV)
      - within the block's 1.5% share
    * - VSS drop from the M9 pins
-     - 0.68% (4.79 mV)
+     - 0.70% (4.91 mV)
      - within the share
 
 The drop was computed with ideal supplies at the M9 straps. The power comes
@@ -161,13 +163,13 @@ no offset. The top must deliver them that way. The core finds which core_clk
 edge carries a ctl_clk edge from a toggle register in the ctl domain, so
 either phase of the divider is accepted, but an offset between the two pins
 adds straight to the skew of every core-ctl crossing. Inside the block that
-skew is at most 49.8 ps between crossing flops (at FF, run r19, own clock
+skew is at most 51.2 ps between crossing flops (at FF, run r22, own clock
 check, 1,234 pairs) against the specification's 80 ps. The report stage gives
 the worst slack of the crossing paths each way on its lines "crossing slack"
-(run r19). Core to ctl has 15.3 ps of hold (at SS, and 15.5 ps at TT and
-16.2 ps at FF) and 213.2 ps of setup at SS. Ctl to core has 13.3 ps of hold at
-FF and 97.9 ps of setup at SS. An offset between the two pins therefore must
-stay under 15.3 ps with ctl_clk late and under 13.3 ps with ctl_clk early, and
+(run r22). Core to ctl has 39.9 ps of hold (at FF, and 51.9 ps at SS and
+44.6 ps at TT) and 202.6 ps of setup at SS. Ctl to core has 10.0 ps of hold at
+FF and 100.2 ps of setup at SS. An offset between the two pins therefore must
+stay under 39.9 ps with ctl_clk late and under 10.0 ps with ctl_clk early, and
 the top should keep it well inside both. The AXI port runs on ctl_clk itself,
 so the control processor's AXI manager must be clocked by the same ctl_clk.
 
@@ -176,7 +178,7 @@ block's registers as the block's insertion delay. The port budgets below
 count from the same mean, so a top tree that gives a neighbour's registers the
 same arrival as the block's mean leaves every budget as it stands.
 
-.. list-table:: Clock arrival at the registers, in ps (run r19, routed and extracted)
+.. list-table:: Clock arrival at the registers, in ps (run r22, routed and extracted)
    :header-rows: 1
    :widths: 16 10 24 24 24
 
@@ -187,24 +189,24 @@ same arrival as the block's mean leaves every budget as it stands.
      - FF mean (earliest to latest)
    * - core_clk
      - func
-     - 266.8 (262.2 to 312.9)
-     - 213.0 (209.6 to 253.8)
-     - 185.1 (180.7 to 223.4)
+     - 267.4 (259.9 to 311.7)
+     - 214.0 (207.9 to 251.3)
+     - 186.4 (180.8 to 221.1)
    * - ctl_clk
      - func
-     - 279.0 (282.0 to 305.7)
-     - 210.5 (210.3 to 230.7)
-     - 172.3 (170.5 to 189.0)
+     - 254.6 (256.4 to 278.8)
+     - 192.2 (191.3 to 210.7)
+     - 157.9 (155.7 to 173.3)
    * - rx_clk
      - func
-     - 261.0 (274.8 to 298.9)
-     - 201.5 (209.8 to 229.9)
-     - 169.4 (174.5 to 193.0)
+     - 246.4 (257.8 to 285.7)
+     - 189.7 (197.5 to 220.4)
+     - 159.0 (164.8 to 185.7)
    * - scan_clk
      - shift
-     - 278.9 (276.9 to 327.6)
-     - 221.1 (220.4 to 264.6)
-     - 190.6 (179.0 to 232.0)
+     - 276.5 (270.8 to 325.9)
+     - 219.6 (201.9 to 261.8)
+     - 189.8 (164.2 to 229.5)
 
 The means come from the flow's report stage (lines "mean insertion" of
 reports/final_func.rpt and final_shift.rpt) and are taken midway between the
@@ -214,17 +216,17 @@ For core_clk and scan_clk, whose SRAM clock pins the check counts as well, the
 earliest is the latest less the window over the registers that the check
 gives. The two come from different scripts, which is why a mean can lie below
 its earliest arrival. The seven SRAM clock pins hang ahead of their port
-registers on purpose. They see core_clk at 252.5 to 288.5 ps at SS, 192.7 to
-221.2 ps at TT and 158.6 to 183.5 ps at FF, and scan_clk at 267.1 to
-303.2 ps, 203.5 to 232.0 ps and 167.2 to 192.1 ps (run r19).
+registers on purpose. They see core_clk at 252.7 to 283.4 ps at SS, 197.2 to
+221.9 ps at TT and 160.5 to 187.1 ps at FF, and scan_clk at 266.8 to
+297.5 ps, 207.7 to 232.3 ps and 168.9 to 195.5 ps (run r22).
 
 The clock check now judges skew over every sink, the SRAM clock pins
-included. Over every sink the window is at most 64.8 ps (core_clk and
-scan_clk at FF), and over the registers alone at most 53.0 ps (scan_clk at
-FF), both within the specification's 80 ps (run r19). scan_clk's latest
-arrival at SS is 327.6 ps in run r19, within the specification's 350 ps
-insertion limit. That figure includes the scan_clk port buffer (a BUFx6f of
-SLVT), which sits ahead of the three root muxes.
+included. Over every sink the window is at most 65.3 ps, and over the
+registers alone also at most 65.3 ps, both on scan_clk at FF and within the
+specification's 80 ps (run r22). scan_clk's latest arrival at SS is 325.9 ps
+in run r22, within the specification's 350 ps insertion limit. That figure
+includes the scan_clk port buffer (a BUFx6f of SLVT), which sits ahead of the
+three root muxes.
 
 Clock-gate enables from ctl_clk
 -------------------------------
@@ -235,16 +237,19 @@ the ctl tree takes its enable from core_clk. Each clock gate (ICGx8DC) drives
 the BUFx12f leaf buffers of its registers and captures its enable in its own
 latch at its clock pin. That pin sees core_clk earlier than the registers do,
 by the delay of the gate and of a leaf buffer, so the block's own clock check
-finds up to 71.5 ps between a launching ctl_clk register and its gate (at SS,
-run r19, row core_ctl_gate_enable, 57 pairs, worst from cfg_role[0]). The
+finds up to 50.8 ps between a launching ctl_clk register and its gate (at SS,
+run r22, row core_ctl_gate_enable, 41 pairs, worst from cfg_role[0]). The
 check holds these pairs to the same 80 ps limit as crossing flops, and every
-pair meets it. Sign-off times the slack of these paths like any other.
+pair meets it. Sign-off times the slack of these paths like any other. The
+tree stage keeps these pairs short by taking pads off the ctl root while its
+estimate of the worst pair is over 48 ps. In run r22 it took one pad off, so
+ctl_clk's mean arrival at SS (254.6 ps) lies below core_clk's (267.4 ps).
 
 If ctl_clk reaches its pin later than core_clk, the offset comes off the setup
 slack of these paths, and if it arrives earlier, off their hold slack. The
 crossing lines of the report stage cover every path from one clock to the
-other, the gate enables included, so the limits given above (15.3 ps with
-ctl_clk late and 13.3 ps with ctl_clk early, run r19) already hold for the
+other, the gate enables included, so the limits given above (39.9 ps with
+ctl_clk late and 10.0 ps with ctl_clk early, run r22) already hold for the
 gates. The clock gates therefore add no limit of their own.
 
 Interfaces and port budgets
@@ -303,7 +308,7 @@ The slack inside the block against these budgets tells the top how much room
 the block leaves. Setup is at SS with 5% OCV and hold is the worst of SS, TT
 and FF, in mode func (shift for the scan ports).
 
-.. list-table:: Worst slack at the port registers, in ps (run r19, report stage on the routed block)
+.. list-table:: Worst slack at the port registers, in ps (run r22, report stage on the routed block)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -313,35 +318,35 @@ and FF, in mode func (shift for the scan ports).
      - Hold, inputs (FF)
      - Hold, outputs (FF)
    * - West chain
-     - 262.1
-     - 150.9
-     - 23.6
-     - 36.8
+     - 205.0
+     - 160.3
+     - 26.3
+     - 30.0
    * - East chain
-     - 244.8
-     - 144.7
-     - 24.5
-     - 41.6
+     - 237.5
+     - 119.0
+     - 27.4
+     - 39.3
    * - South readout
-     - 44.6 (s_est_ready)
-     - 260.5
-     - 40.2
-     - 43.0
+     - 47.0 (s_est_ready)
+     - 208.8
+     - 51.5
+     - 44.5
    * - North pilot
-     - 861.0
+     - 855.9
      -
-     - 24.0
+     - 30.6
      -
    * - North control
-     - 576.8
-     - 726.3
-     - 21.9
-     - 45.7
+     - 590.8
+     - 726.8
+     - 22.1
+     - 46.6
    * - Scan
-     - 3,554.9
-     - 3,627.7
-     - 22.3
-     - 47.6
+     - 3,573.2
+     - 3,636.8
+     - 24.0
+     - 46.9
 
 The report stage of the flow (``make pnr_report``) writes these figures for
 every corner into reports/final_func.rpt and final_shift.rpt of the build,
@@ -350,35 +355,35 @@ registers to 20 ps on global route wires, and its ECO on extracted wires to
 22 ps (10 ps elsewhere in the block), so that the top, which times the block
 from its views, keeps a margin for the few ps that its own timing may read
 worse. The ECO's own detailed route follows that repair and can take a little
-of it back. The smallest hold slack at a port register in run r19 is 21.9 ps
+of it back. The smallest hold slack at a port register in run r22 is 22.1 ps
 (the AXI inputs at FF).
 
 What each partner must meet follows from these two tables.
 
 * **Neighbour nodes.** Both ends of a chain link are che_node, so what the
   top controls is the wire between the pins and the clock offset between the
-  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 144.7 =
-  379.4 ps after the edge, and a west input may arrive as late as 360 + 262.1
-  = 622.1 ps, so the wire from an east pin to the next node's west pin may
-  take about 243 ps at SS. West outputs leave by 909.09 - 25 - 360 - 150.9 =
-  373.2 ps and east inputs are needed by 360 + 244.8 = 604.8 ps, so the wire
+  two nodes. An east output leaves its pin at most 909.09 - 25 - 360 - 119.0 =
+  405.1 ps after the edge, and a west input may arrive as late as 360 + 205.0
+  = 565.0 ps, so the wire from an east pin to the next node's west pin may
+  take about 160 ps at SS. West outputs leave by 909.09 - 25 - 360 - 160.3 =
+  363.8 ps and east inputs are needed by 360 + 237.5 = 597.5 ps, so the wire
   back from a west pin to the east pin of the node before may take about
-  232 ps (all from run r19). These figures count the setup uncertainty in
+  234 ps (all from run r22). These figures count the setup uncertainty in
   both blocks and are therefore about 25 ps short. For hold, any offset
   between the core_clk arrivals of two neighbours must stay below the sum of
   the output margin of one and the input margin of the other (at least
-  36.8 + 24.5 ps, west output to east input, at FF in run r19).
-* **MIMO detector.** s_est_ready has 44.6 ps of setup slack left inside the
+  30.0 + 27.4 ps, west output to east input, at FF in run r22).
+* **MIMO detector.** s_est_ready has 47.0 ps of setup slack left inside the
   block, so the detector must drive it to the pin within the 450 ps input
   budget with little to spare. The outputs leave their pins by
-  909.09 - 25 - 450 - 260.5 = 173.6 ps after the edge. The detector's own hold
-  requirement must fit within the 43.0 ps output margin.
+  909.09 - 25 - 450 - 208.8 = 225.3 ps after the edge. The detector's own hold
+  requirement must fit within the 44.5 ps output margin.
 * **Front end.** pil_* must reach the pins within 815 ps of the rx_clk edge
-  at the block's port registers and must not change more than 24.0 ps before
+  at the block's port registers and must not change more than 30.6 ps before
   it. The front end's launching flops and the block therefore need the same
   rx_clk arrival, or the difference must come out of these figures.
 * **AXI manager.** Its signals must reach the pins within 820 ps of the
-  ctl_clk edge and must not change more than 21.9 ps before it, and it must
+  ctl_clk edge and must not change more than 22.1 ps before it, and it must
   capture the block's outputs within the 820 ps output budget.
 
 The chain is level-based and needs no start-up order between nodes. A head
@@ -411,8 +416,8 @@ Modes and scan
 
 The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. Every
 scan_in enters through a port buffer, and every scan_out leaves through an AND
-with scan_mode. The chains hold 20,196 scan flops and 11 lockup latches
-(DLLx1), 1,262 to 1,263 flops a chain, stitched by location (run r19). Only
+with scan_mode. The chains hold 20,196 scan flops and 12 lockup latches
+(DLLx1), 1,262 to 1,263 flops a chain, stitched by location (run r22). Only
 the ten flops of the reset synchronizers are left out of scan. scan_mode is
 static within a test, and scan_en and the scan data are timed against scan_clk
 at 200 MHz. The tester holds the functional inputs steady during shift. The
@@ -494,23 +499,23 @@ from the routed database, and ``make hold_view`` adds the hold report once
    * - View
      - Run
    * - GDS, abstract, Liberty, netlist, SPEF, constraints
-     - run r19's routed database after its ECO (one pad on u_bank0's SRAM
-       clock, 62 hold buffers in func and 2 in shift) and the ECO's detailed
-       route. Its sign-off ended in SIGNOFF PASS with 29 checks passed (setup
-       +24.3 ps at SS, hold +7.92 ps at FF in shift, no pin over the slew or
+     - run r22's routed database after its ECO (no SRAM clock pad, 77 hold
+       buffers in func and 10 in shift) and the ECO's detailed route. Its
+       sign-off ended in SIGNOFF PASS with 29 checks passed (setup +21.2 ps at
+       SS, hold +7.32 ps at FF in func and in shift, no pin over the slew or
        capacitance limit).
    * - Hold report
-     - run r19: 1.50% of standard-cell area (2,594 cells, 264.74 um2) in every
+     - run r22: 1.63% of standard-cell area (2,825 cells, 288.32 um2) in every
        mode and corner, under the 8% limit, every class within its plan share
 
 The view check (``make check_views``) compares the LEF with the database and
 each Liberty's setup, hold and clock-to-output arcs with timing of the routed
-block, within 1 ps or 1%. On run r19 every arc met that tolerance, and the
-largest difference is the clock-to-output of e_link_up at FF, 3.30 ps (view
-400.02 ps, block 403.32 ps, 0.82%). The port drives some of its own wire,
+block, within 1 ps or 1%. On run r22 every arc met that tolerance, and the
+largest difference is the clock-to-output of e_stat_data[25] at SS, 2.11 ps
+(view 554.41 ps, block 556.52 ps, 0.38%). The port drives some of its own wire,
 which the Liberty table takes as a lumped load. Such an arc missed the
 tolerance on run r09 (w_link_up, by 0.02 ps) and on run r17 (e_stat_data[50]
-at FF, 3.13 ps or 1.19%). On run r19 the hand-off SDC of each mode is written
+at FF, 3.13 ps or 1.19%). On run r22 the hand-off SDC of each mode is written
 out resolved and reads in a plain OpenSTA session without a warning, with the
 same worst paths as the block's own report stage.
 
@@ -520,16 +525,16 @@ Shift timing behind the clock gates
 With scan_en held at 1 on its port, as the shift constraints have it, OpenSTA
 disables the rising clock arc of the kit's clock gates, so the flow's own
 shift sessions move the constant to the scan flops' SE pins. The sign-off run
-times those registers in shift as it stands. On run r19 it clocked all 16,526
-registers behind the 227 gates by scan_clk at every corner, and timed 33,047
+times those registers in shift as it stands. On run r22 it clocked all 16,527
+registers behind the 217 gates by scan_clk at every corner, and timed 33,048
 hold endpoints on them, 16,521 of them SI pins. Its worst shift hold path at
-FF between gated registers runs from u_power_sums.tap_sum[1396] to
-tap_sum[1444] (9.95 ps), with the clock edge through both gates. The worst
-shift hold path at FF of all (7.92 ps) runs from the rx tree to the core tree
-into the first stage of a pilot FIFO pointer synchronizer
-(u_pil_fifo.u_wr_gray_sync.sync_q1[4]). The func constraints take every Gray
-pointer path out of hold timing, and the ECO's shift session repairs hold only
-on the scan paths, so neither session repairs this one.
+FF between gated registers runs from u_fft_engine.data1[149] to data2[149]
+(9.54 ps), with the clock edge through both gates. The worst shift hold path
+at FF of all (7.32 ps) runs within the core tree from the port register
+u_bank2.port_wr_data[67] into its SRAM's data pin (u_bank2.u_macro), and func
+timing at FF gives that path the same slack. Both ECO sessions ended with at
+least 10.0 ps of hold on extracted wires, so the loss on this path came with
+the ECO's own detailed route.
 
 What was not checked
 ====================
@@ -537,9 +542,10 @@ What was not checked
 * The ECO repairs hold on extracted wires to 10 ps inside the block and to
   22 ps at the port registers, for a top that times the block flat (the tool
   notes on closing record hold 4 to 6 ps worse there). Its own detailed route
-  comes after the repair. Sign-off's worst hold in run r19 is 7.92 ps, at FF
-  in shift on the pointer synchronizer named above, and every other path has
-  at least 9.95 ps. No top was timed flat, and a flat top timing must be run
+  comes after the repair. Sign-off's worst hold in run r22 is 7.32 ps, at FF
+  in func and in shift on the SRAM data pin named above, and every other
+  endpoint has at least 8.12 ps (u_pilot.u_macro, the pilot table's write
+  enable, at FF). No top was timed flat, and a flat top timing must be run
   before tape-out.
 * The abstract was not tried in a top placement, and the GDS holds no SRAM
   layout.
