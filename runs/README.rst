@@ -279,3 +279,13 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,950
      - r20_pins_gate_pairs.rst
+   * - r23
+     - ad4b44a
+     - from an empty build folder to GDS in one make signoff with --record; final database and views equal to r22's byte for byte; SIGNOFF PASS, 29 passed; own checks all pass
+     - +21.2 routed, extracted
+     - 0
+     - +7.32 at FF
+     - 0
+     - 0
+     - 14,950
+     - r20_pins_gate_pairs.rst

@@ -258,10 +258,14 @@ What failed or went unchecked
 -----------------------------
 
 * r22 spans two commits, c7f6280 up to detailed placement (r20's stages)
-  and 44038a2 from the tree stage on. The stages' inputs are the same on
-  both, but r22 is not one run from a clean checkout. Run r23, one ``make
-  signoff`` from an empty build folder on ad4b44a, was still going when
-  this record was written.
+  and 44038a2 from the tree stage on, so it is not one run from a clean
+  checkout. Run r23 is: one ``make signoff SIGNOFF_RECORD=1
+  FLOW_THREADS=8`` from an empty build folder on ad4b44a, whose flow files
+  are those of 44038a2 (ad4b44a only makes synthesis safe under make -j).
+  Its final database and its six views are byte for byte r22's (the GDS
+  differs only in its header's date), it ended in SIGNOFF PASS with 29
+  checks passed (setup +21.2 ps, hold +7.32 ps, 82.149 mW), and every
+  own check passed.
 * The tree stage's estimate still misses the routed clock by up to 28 ps
   at the core clock gates and 20 ps at the core registers. The ctl pad
   allowance covers it, but the estimate itself was not corrected.
