@@ -22,7 +22,8 @@ clock-gate enable pair at 87.9 ps. Run r22 copied r20's build and continued
 from the tree stage on commit 44038a2. Its flow repairs setup once more after
 the global route's last slew repair, and its tree stage takes pads off the ctl
 root while a core-ctl clock-gate enable pair is over 48 ps. The hand-off views
-are r22's. Every figure below names the run that made it, and a figure that
+are r22's. Run r23, one ``make signoff`` from an empty build folder on commit
+ad4b44a, repeated r22's final database and views byte for byte. Every figure below names the run that made it, and a figure that
 r22 does not give is marked with the older run it comes from (the runs table
 of the repository gives each run's commit).
 
