@@ -1,8 +1,10 @@
 // Core side of pilot ingress: framing, correlation and LS word assembly.
 // We pop FIFO words while allowed, start an occasion at a sop word (shadow load as it leaves
 // the FIFO, then the enable check) and end it after 2048 beats, a cut, an abort word or an rx
-// reset. Each beat is multiplied by the conjugate pilot from the table and the two beats of a
-// subcarrier are combined with the four Walsh covers, which needs only sign flips and adds.
+// reset. Beats of an enabled occasion leave the head for a four-entry queue, where the first ones
+// wait for pilot word 0, so a start takes the head for two cycles only. Each beat is multiplied by
+// the conjugate pilot from the table and the two beats of a subcarrier are combined with the four
+// Walsh covers, which needs only sign flips and adds.
 // Rounded LS values of four subcarriers make one 128-bit word per bank, pushed to the bank
 // arbiter with its address.
 module ingress_corr (
@@ -42,6 +44,7 @@ module ingress_corr (
 );
 
   localparam logic [10:0] LAST_BEAT = 11'd2047;
+  localparam int QUEUE_DEPTH = 4;
 
   // Two of the four signed terms of a correlation, each negated on request, as an 18-bit sum
   function automatic logic [17:0] flip_pair(
@@ -87,6 +90,7 @@ module ingress_corr (
   logic [10:0] beat_count;
   logic        start_wait;
   logic        start_now;
+  logic        start_check;
   logic [1:0]  settle_count;
   logic        flush;
   logic        abort_now;
@@ -96,6 +100,16 @@ module ingress_corr (
   logic        active_beat;
   logic        last_beat;
   logic        word_done;
+
+  // beats waiting for their pilot word
+  logic [63:0] queue_data [QUEUE_DEPTH];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic        queue_take;
+  logic        queue_room;
+  logic [10:0] corr_count;
 
   // pilot table words
   logic [63:0] table_word [2];
@@ -153,19 +167,25 @@ module ingress_corr (
   assign drop_now = abort_now && !(occasion_open && !occasion_active);
   assign flush = (abort_now && occasion_open && occasion_active) || cut_now;
 
+  assign start_check = head_valid && !head_abort && head_sop && start_wait;
   assign beat_now = head_valid && !head_abort && !head_sop;
   assign active_beat = occasion_open && occasion_active;
   assign last_beat = occasion_open && beat_count == LAST_BEAT;
 
+  // The sop word carries beat 0 and leaves the head in the enable check, queued or dropped.
   always_comb begin
     if (abort_now) begin
       head_consume = !head_sop;
+    end else if (start_check) begin
+      head_consume = 1'b1;
     end else if (beat_now && active_beat) begin
-      head_consume = table_count != 2'd0 && !stall;
+      head_consume = queue_room;
     end else begin
       head_consume = beat_now;
     end
   end
+
+  assign queue_push = (start_check && enable) || (beat_now && active_beat && queue_room);
 
   assign head_free = !head_valid || head_consume;
 
@@ -188,8 +208,6 @@ module ingress_corr (
       head_valid <= 1'b0;
     end else if (abort_now) begin
       head_abort <= 1'b0;
-    end else if (head_valid && head_sop && start_wait) begin
-      head_sop <= 1'b0;
     end
   end
 
@@ -221,9 +239,10 @@ module ingress_corr (
         occasion_active <= 1'b0;
         beat_count <= '0;
         start_wait <= 1'b1;
-      end else if (head_valid && head_sop) begin
+      end else if (start_check) begin
         occasion_active <= enable;
         start_wait <= 1'b0;
+        beat_count <= 11'd1;
       end else if (head_consume && occasion_open) begin
         beat_count <= beat_count + 11'd1;
         if (last_beat) begin
@@ -238,16 +257,44 @@ module ingress_corr (
     end
   end
 
+  // beat queue
+  assign queue_take = queue_count != 3'd0 && table_count != 2'd0 && !stall;
+  assign queue_room = queue_count != 3'(QUEUE_DEPTH) || queue_take;
+
+  always_ff @(posedge clk) begin
+    if (front_rst || flush || start_now) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      corr_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_take) begin
+        queue_read <= queue_read + 2'd1;
+        corr_count <= corr_count + 11'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_data[queue_write] <= head_data;
+    end
+  end
+
   // pilot table prefetch
   // Word 0 is requested in the first start cycle, before the enable check, with the sequence that
   // the shadow copy takes in that cycle (or took a cycle earlier, when an abort rode on the sop
   // word). A skipped occasion leaves the word unused until the next start.
-  assign table_used = head_consume && active_beat && beat_count[3:0] == 4'hf;
+  assign table_used = queue_take && corr_count[3:0] == 4'hf;
   assign table_drop = pil_rd_valid && table_discard != 3'd0;
   assign table_fill = pil_rd_valid && table_discard == 3'd0;
   assign fetch_go = occasion_active && !flush && !fetch_index[7]
                     && {1'b0, table_count} + {1'b0, table_pending} < 3'd2;
-  assign pilot_signs = table_word[table_head][4 * beat_count[3:0] +: 4];
+  assign pilot_signs = table_word[table_head][4 * corr_count[3:0] +: 4];
 
   always_ff @(posedge clk) begin
     if (front_rst) begin
@@ -310,7 +357,7 @@ module ingress_corr (
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else if (!stall) begin
-      s1_valid <= head_consume && beat_now && active_beat;
+      s1_valid <= queue_take;
       pair_valid <= s1_valid;
       s2_valid <= pair_valid;
       s3_valid <= s2_valid && s2_beat[0];
@@ -319,9 +366,9 @@ module ingress_corr (
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s1_data <= head_data;
+      s1_data <= queue_data[queue_read];
       s1_signs <= pilot_signs;
-      s1_beat <= beat_count;
+      s1_beat <= corr_count;
 
       // The first RE of a beat counts the same in the sum and the difference, so its pair is
       // shared, and the pairs are joined in the next stage.
