@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of che_node
 module che_node_tb;
 
-  localparam int MAX_SLOTS = 16;
+  localparam int MAX_SLOTS = 100;
   localparam int MAX_BEATS = 2200;
   localparam int CONFIG_BEAT = 200;
 
@@ -280,6 +280,13 @@ module che_node_tb;
 
   // pilot beats sampled before a held readout resumes, in fifo_absorb
   int absorb_beats = 12;
+
+  // runs of one-beat occasions in fifo_absorb, each followed by a full occasion
+  int run_count = 0;
+  int run_first [4];
+  int run_length [4];
+  int run_pace [4];
+  int pair_first = -1;
 
   // edges since each reset port last changed
   longint core_since_fall = -4;
@@ -799,6 +806,11 @@ module che_node_tb;
   // add a slot with the defaults of its role
   task automatic add_slot(input string name, input int part, input int occ);
     int s;
+    if (slot_count >= MAX_SLOTS) begin
+      fail($sformatf("slot %0d of case %s is past the limit of %0d slots", slot_count, name, MAX_SLOTS));
+      $display("BENCH FAIL");
+      $finish;
+    end
     s = slot_count;
     slot_count = slot_count + 1;
     slot_case[s] = name;
@@ -1429,6 +1441,31 @@ module che_node_tb;
 
   // runs
 
+  // One-beat occasions with pil_occ counting up from the slot number, then a full occasion.
+  // The first one waits well past the readout before it, so no readout is pending and
+  // the pilot FIFO is empty when the run begins.
+  task automatic add_short_run(input int count, input int spacing);
+    int s;
+    run_first[run_count] = slot_count;
+    run_length[run_count] = count;
+    run_pace[run_count] = spacing;
+    run_count = run_count + 1;
+    for (int k = 0; k <= count; k++) begin
+      s = slot_count;
+      add_slot("workload", 0, s % 16);
+      if (k > 0)
+        slot_spacing[s] = spacing;
+      else if (s > 0)
+        slot_spacing[s] = run_spacing + 600;
+      if (k < count) begin
+        slot_beats[s] = 1;
+        slot_est_mode[s] = EXPECT_NONE;
+        slot_east_mode[s] = EXPECT_NONE;
+        slot_relay_mode[s] = RELAY_NONE;
+      end
+    end
+  endtask
+
   task automatic setup_run();
     case (test_name)
       "workload": begin
@@ -1620,32 +1657,23 @@ module che_node_tb;
       end
 
       "fifo_absorb": begin
-        // one-beat occasions 0 to 4 on every other rx cycle, then a full occasion 5
+        // A slot's start is the rx cycle before its first beat, so a spacing of 3 leaves
+        // one idle cycle between the beats and a spacing of 2 none.
         run_spacing = 4118;
-        for (int k = 0; k < 6; k++) begin
-          add_slot("workload", 0, k);
-
-          // A slot's start is the rx cycle before its first beat, so a spacing of 3 leaves
-          // one idle cycle between the beats.
-          if (k > 0)
-            slot_spacing[k] = 3;
-          if (k < 5) begin
-            slot_beats[k] = 1;
-            slot_est_mode[k] = EXPECT_NONE;
-            slot_east_mode[k] = EXPECT_NONE;
-            slot_relay_mode[k] = RELAY_NONE;
-          end
-        end
+        add_short_run(5, 3);
+        add_short_run(40, 2);
+        add_short_run(40, 3);
 
         // five pairs, a held readout and the occasion that arrives behind it
-        for (int k = 6; k < 16; k++) begin
-          add_slot("workload", k % 4, k);
-          if (k > 7 && k % 2 == 1) begin
-            slot_est_mode[k] = EXPECT_EITHER;
-            slot_east_mode[k] = EXPECT_EITHER;
+        pair_first = slot_count;
+        for (int k = 0; k < 10; k++) begin
+          add_slot("workload", (k + 2) % 4, slot_count % 16);
+          if (k > 1 && k % 2 == 1) begin
+            slot_est_mode[pair_first + k] = EXPECT_EITHER;
+            slot_east_mode[pair_first + k] = EXPECT_EITHER;
           end
         end
-        expected_cut = 5;
+        expected_cut = 85;
       end
 
       "axi_pilot": begin
@@ -2228,26 +2256,63 @@ module che_node_tb;
       expected_drop = expected_drop + 1;
   endtask
 
-  task automatic script_absorb();
+  // Nothing is held back during a run of one-beat occasions, so each one is cut, none is
+  // dropped, and the full occasion behind the run is read out.
+  task automatic check_short_run(input int run, inout logic [31:0] cuts_before,
+                                 inout logic [31:0] drops_before);
     logic [31:0] cuts;
     logic [31:0] drops;
     logic [31:0] events;
-    int          sweep [4] = '{10, 13, 14, 15};
+    int          first;
+    int          count;
+    int          full;
+    string       pace;
 
-    // nothing held back, so nothing may be dropped
-    wait_beats(5, 2048);
+    first = run_first[run];
+    count = run_length[run];
+    full = first + count;
+    if (run_pace[run] == 2)
+      pace = "consecutive rx cycles";
+    else if (run_pace[run] == 3)
+      pace = "every other rx cycle";
+    else
+      pace = $sformatf("rx cycles %0d apart", run_pace[run] - 1);
+    pace = $sformatf("%0d one-beat occasions from occasion %0d on %s, then occasion %0d, with no readout pending",
+                     count, slot_occ[first], pace, slot_occ[full]);
+
+    wait_beats(full, 2048);
     repeat (200)
       @(posedge core_clk);
     read_register(REG_CUT_COUNT, cuts);
     read_register(REG_DROP_COUNT, drops);
     read_register(REG_EVENTS, events);
-    if (cuts != 5 || drops != 0 || events[1])
-      fail($sformatf("one-beat occasions 0 to 4 on every other rx cycle, then occasion 5, with no readout pending: CUT_COUNT %0d, DROP_COUNT %0d, EVENTS.DROP %0b, expected 5, 0 and 0, as the FIFO fills only while ingress is held back for a pending readout",
-                     cuts, drops, events[1]));
+    if (cuts - cuts_before != count || drops != drops_before || (events[1] && drops_before == 0))
+      fail($sformatf("%s: CUT_COUNT rose by %0d, DROP_COUNT by %0d, EVENTS.DROP %0b, expected %0d, 0 and 0, as the FIFO fills only while ingress is held back for a pending readout",
+                     pace, cuts - cuts_before, drops - drops_before, events[1], count));
+    cuts_before = cuts;
+    drops_before = drops;
 
-    hold_readout(6, absorb_beats, 1'b1);
+    // The readout ends about 8,900 cycles after the first beat, well before the next run.
+    while (!slot_est_done[full] && $realtime - slot_first_time[full] < 10000.0 * core_period_ns)
+      @(posedge core_clk);
+    if (!slot_est_done[full])
+      fail($sformatf("%s: occasion %0d gave %0d of %0d estimate beats within 10,000 core cycles of its first beat, expected all of them",
+                     pace, slot_occ[full], slot_est_count[full], slot_est_total[full]));
+  endtask
+
+  task automatic script_absorb();
+    logic [31:0] cuts;
+    logic [31:0] drops;
+    int          sweep [4] = '{10, 13, 14, 15};
+
+    cuts = 0;
+    drops = 0;
+    for (int run = 0; run < run_count; run++)
+      check_short_run(run, cuts, drops);
+
+    hold_readout(pair_first, absorb_beats, 1'b1);
     for (int k = 0; k < 4; k++)
-      hold_readout(8 + 2 * k, sweep[k], 1'b0);
+      hold_readout(pair_first + 2 + 2 * k, sweep[k], 1'b0);
   endtask
 
   task automatic run_script();
