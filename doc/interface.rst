@@ -547,17 +547,16 @@ mask.
      - The occasion is skipped. Its beats are discarded with no event, and the
        node is disabled for that occasion on the chain.
 
-The pilot FIFO holds 16 beats. It fills while the core holds ingress back,
-which it does until the previous occasion's last estimate beat has been taken.
-The next occasion runs if that beat is taken at most 27.8 core cycles (25.3 ns)
-after the next occasion's first beat is sampled at the port, by which time 13
-of its beats have arrived. If the beat is taken later, the FIFO overflows and
-the next occasion is dropped. The FIFO also fills when first beats come less
-than three rx_clk cycles apart, because the core spends 6 core cycles on each
-first beat. For example, a full occasion that follows 16 one-beat occasions on
-every other rx_clk cycle still runs, while after 17 the FIFO overflows and the
-full occasion is dropped. These figures were measured in RTL simulation of
-commit 5aa6ef4.
+The pilot FIFO holds 16 beats. It fills only while the core holds ingress
+back, which it does until the previous occasion's last estimate beat has been
+taken. The next occasion runs if that beat is taken at most 31.5 core cycles
+(28.7 ns) after the next occasion's first beat is sampled at the port, by which
+time 15 of its beats have arrived. If the beat is taken later, the FIFO
+overflows and the next occasion is dropped. The core takes a first beat in two
+core cycles, so first beats may come on every rx_clk cycle. For example, runs
+of up to 300 one-beat occasions on consecutive rx_clk cycles, each followed by
+a full occasion, never put more than three words in the FIFO. These figures
+were measured in RTL simulation over 20 phases of rx_clk against core_clk.
 
 Strays are counted in the core domain, and strays on back-to-back rx_clk cycles
 can be counted as fewer beats. Isolated strays are counted exactly.
@@ -866,9 +865,8 @@ Where requests meet
      - Outcome
    * - Correlator read and AXI access on the pilot table in one cycle
      - The correlator goes first. The AXI access waits for the next cycle with
-       no correlator read, at most two cycles (the correlator reads in two
-       consecutive cycles only when a first beat cuts an occasion just after a
-       table word is used up), so only its response is later.
+       no correlator read, at most two cycles (the correlator never reads in
+       three consecutive cycles), so only its response is later.
    * - AXI write to the sequence in use during an occasion
      - Each correlator read of a table word returns the old word or the new one.
        Reads that start after the write has reached the table return the new
@@ -880,10 +878,10 @@ Where requests meet
        occasion, the last beat of the word two before it. A write that has
        reached the table before that beat is taken is used by antenna a and
        every later antenna. While ingress is not held back, the correlator
-       takes a beat 5.2 to 6.3 core cycles (4.8 to 5.7 ns) after the rx_clk
+       takes a beat 6.2 to 7.2 core cycles (5.7 to 6.6 ns) after the rx_clk
        edge that samples it at the port. Only the first four beats of an
-       occasion take longer, beat 0 up to 11.3 core cycles (measured in RTL
-       simulation of commit 5aa6ef4). For word 0 that beat lies 17 beats
+       occasion take longer, beat 0 up to 11.2 core cycles (measured in RTL
+       simulation of the workload over 10 phases of rx_clk against core_clk). For word 0 that beat lies 17 beats
        before the antenna's first beat, so a write that lands in the last 16
        beats of antenna a - 1 can miss antenna a. For example, a write of word
        0 that lands while the correlator takes beat 250 of the occasion is not
@@ -1069,7 +1067,4 @@ A first beat lost to a full pilot FIFO costs every node the relay of that
 occasion, as given in the occasion framing table under `Pilot ingress`_. It
 takes a detector that holds the readout back for about a whole occasion
 period, so that one occasion is dropped and the next first beat still finds
-the FIFO full, or a long run of one-beat occasions less than three rx_clk
-cycles apart. In RTL simulation of commit 5aa6ef4 a full occasion lost its
-first beat after 24 one-beat occasions on consecutive rx_clk cycles, or after
-59 on every other cycle.
+the FIFO full.

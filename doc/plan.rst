@@ -346,8 +346,9 @@ The pilot table is shared by the correlator and the AXI port, with the
 correlator first. The correlator holds the word in use and the next one, and
 reads a new word when one is used up, once per 32 REs or about every 36 core
 cycles. At an occasion's start it reads words 0 and 1 two cycles apart. It
-reads in two consecutive cycles only when a first beat cuts an occasion just
-after a word is used up, so an AXI access waits at most two cycles. Because it
+reads in two consecutive cycles when a first beat cuts an occasion just after
+a word is used up, or comes three cycles after the first beat before it, and
+never in three, so an AXI access waits at most two cycles. Because it
 reads one word ahead, each word is read about 16 beats before its first RE is
 needed, and word 0 of an antenna while the last 16 beats of the antenna before
 it are still arriving. A write of word 0 that lands in that window is first
@@ -467,8 +468,7 @@ node's last occasion stays the one before. The lost occasion's words therefore
 look newer and wait at the node until its next first beat, and every node ends
 that occasion by timeout. We accept this, because it needs the detector to hold
 the readout back for about a whole occasion period, which already costs the
-occasion before it, or a pilot source that sends dozens of one-beat occasions
-in a row.
+occasion before it.
 
 Protocol models
 ---------------
@@ -918,16 +918,16 @@ count over the run.
 
 The timeout must fit in the same margin. A node that times out replaces the
 chain round trip by TIMEOUT cycles of waiting, so its occasion takes about
-8,808 + TIMEOUT cycles. Its readout may end at most 27.8 cycles after the next
+8,809 + TIMEOUT cycles. Its readout may end at most 31.5 cycles after the next
 occasion's first beat, which is as long as the pilot FIFO covers a held
-readout (see *che_node interfaces*, section "Pilot ingress"). So 8,808 +
-TIMEOUT must stay within 9,215.9 + 27.8, and TIMEOUT at or below 435 cycles at
+readout (see *che_node interfaces*, section "Pilot ingress"). So 8,809 +
+TIMEOUT must stay within 9,215.9 + 31.5, and TIMEOUT at or below 438 cycles at
 LANES = 4. The reset value of 400 fits. We measured these figures in RTL
-simulation of commit 5aa6ef4, with the node as head, occasions every 4,118
-rx_clk cycles and no relay ever returned. An occasion that timed out took
-8,807.8 to 8,808.8 + TIMEOUT cycles. TIMEOUT 435 dropped none of 60 occasions
-over ten start phases, 436 dropped one occasion of six at eight of the phases,
-and 437 dropped every other occasion.
+simulation, with the node as head, occasions every 4,118 rx_clk cycles and no
+relay ever returned. An occasion that timed out took 8,807.9 to 8,808.9 +
+TIMEOUT cycles. TIMEOUT 438 dropped none of 60 occasions over ten start
+phases, 439 dropped one or two occasions of six at every phase, and 440
+dropped every other occasion.
 
 Core area
 ---------
