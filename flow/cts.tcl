@@ -624,14 +624,18 @@ proc core_ctl_pairs {} {
 # gates' clock pins came up to 28.3 ps earlier routed than in this estimate,
 # and the ctl registers 2.5 ps. Pads come off the ctl root while the worst
 # gate pair is over gate_allowance, which leaves 32 ps for the route, and
-# only while the worst crossing flop pair stays under that allowance, since
-# a pad taken off moves every ctl register about 20 ps earlier.
+# only while the worst crossing flop pair stays under crossing_allowance
+# once a pad is off, since a pad taken off moves every ctl register about
+# 20 ps earlier. The crossing flops moved less from this estimate: run r22
+# read 39.2 ps here and 51.2 ps routed at FF, so crossing_allowance leaves
+# 18 ps for the route, as the SRAM floor below does.
 set gate_allowance 48.0
+set crossing_allowance 62.0
 set removed 0
 lassign [core_ctl_pairs] gate_worst crossing_worst gate_pair
 puts [format "core-ctl pairs before: clock-gate enables %.1f ps (%s), crossing flops %.1f ps" \
   $gate_worst $gate_pair $crossing_worst]
-while {$gate_worst > $gate_allowance && $crossing_worst < $gate_allowance - 20.0} {
+while {$gate_worst > $gate_allowance && $crossing_worst + 20.0 < $crossing_allowance} {
   if {![take_root_pad_off ctl_clk]} {
     break
   }
