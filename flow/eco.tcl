@@ -105,10 +105,14 @@ global_route -start_incremental
 # wires of run r18 u_bank0's clock, hung near the root and carried about
 # 180 um to a repeater at the macro, came 43.6 ps earlier than that estimate,
 # and the window over every sink of core_clk was 81.0 ps at SS. An SRAM clock
-# more than 70 ps ahead of the latest register of any tree gets pad buffers
-# ahead of the repeater at its pin, measured on these wires, and the hold
-# repair below then covers its inputs. The other 10 ps are left for the
-# detailed route that follows.
+# more than 70 ps ahead of the latest register of any tree gets pad buffers,
+# measured on these wires, and the hold repair below then covers its inputs.
+# The other 10 ps are left for the detailed route that follows.
+# The pads go ahead of the buffer that drives the long wire to the repeater
+# at the macro, so that wire keeps its extracted parasitics. Put ahead of the
+# repeater in run r25, three pads read 8.5 ps here on u_bank3, since the
+# split wire lost its extraction, and 125 ps at SS in sign-off, where hold
+# into the macro missed by 61 ps.
 if {$mode eq "func"} {
   set latest 0.0
   foreach pin [all_registers -clock_pins] {
@@ -122,7 +126,15 @@ if {$mode eq "func"} {
     set name [$inst getName]
     set count 0
     while {[get_property [get_pins $name/clk] arrival_max_rise] < $sram_floor && $count < 3} {
-      set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      set repeater [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      set driver [[[[$repeater findITerm A] getNet] getFirstOutput] getInst]
+      set wire_loads 0
+      foreach iterm [[[$repeater findITerm A] getNet] getITerms] {
+        incr wire_loads [$iterm isInputSignal]
+      }
+      if {![string match BUF* [[$driver getMaster] getName]] || $wire_loads != 1} {
+        error "the clock wire to $name's repeater comes from [$driver getName], not a buffer of its own"
+      }
       set driver_input [$driver findITerm A]
       set box [$driver_input getBBox]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins "[$driver getName]/A" \
