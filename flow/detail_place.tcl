@@ -9,6 +9,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# macro port registers, held FIRM by global placement, movable again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Every placed cell and macro must reach both supplies.
 check_power_grid -net VDD
 check_power_grid -net VSS
