@@ -289,3 +289,53 @@ synthesis. A record of each run that decided something is beside this file.
      - 0
      - 14,950
      - r20_pins_gate_pairs.rst
+   * - r24
+     - 373a488
+     - tree stage of a run from an empty build folder; stopped, since the tree stage took no ctl root pad off with the clock-gate enable pairs at 70.6 ps in its estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,190
+     - r24_first_beat_queue.rst
+   * - r25
+     - 373a488 to detailed placement (r24's stages), 2437427 from the tree stage on
+     - r24's build continued from the tree stage, two ctl root pads off; GDS and views; sign-off failed on hold into u_bank3's macro after the ECO's three SRAM clock pads (36 of 42 slack items), stopped there
+     - +24.0 (report stage)
+     - 0
+     - -61.0 at FF
+     - 0
+     - 0
+     - 15,190
+     - r24_first_beat_queue.rst
+   * - r26
+     - 2437427
+     - from an empty build folder to GDS in one make signoff; final database equal to r25's byte for byte; stopped in its sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 15,190
+     - r24_first_beat_queue.rst
+   * - r27
+     - as r25 up to the detailed route, 7279494 from the ECO on
+     - r25's build continued from the ECO with one SRAM clock pad ahead of the buffer that drives u_bank3's long clock wire; GDS, views, whole sign-off run with --record (SIGNOFF PASS, 29 passed) and own checks, all pass but the floorplan check (7 macro port registers further than 10 um)
+     - +27.9 routed, extracted
+     - 0
+     - +10.01 at FF
+     - 0
+     - 0
+     - 15,190
+     - r24_first_beat_queue.rst
+   * - r28
+     - e098d01
+     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins; floorplan check passed; stopped in its detailed route, no sign-off
+     - +14.77 at global route
+     - 
+     - 
+     - 0
+     - 
+     - 15,190
+     - r24_first_beat_queue.rst
