@@ -331,8 +331,8 @@ synthesis. A record of each run that decided something is beside this file.
      - r24_first_beat_queue.rst
    * - r28
      - e098d01
-     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins; floorplan check passed; stopped in its detailed route, no sign-off
-     - +14.77 at global route
+     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins; GDS with no routing violation; floorplan check and clock check on the routed block pass (65.6 ps); stopped before its sign-off
+     - +19.0 at the report stage
      - 
      - 
      - 0

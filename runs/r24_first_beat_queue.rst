@@ -254,7 +254,22 @@ registers within 10 um). The tree stage took one pad off the ctl root (clock-gat
 before, 47.6 ps after, crossing flops 35.5 ps). After the tree, repair left
 +5.25 ps of setup and +9.75 ps of hold. The global route ended at +14.77 ps
 of setup and +14.00 ps of hold, with no overflow and 964,502 um of wire.
-The detailed route was running when r28 was stopped.
+The detailed route ended with no violation in 25 min 34 s. The ECO gave
+u_bank3 one pad ahead of its clock buffer, as in r27, and 66 hold buffers in
+func (setup +21.09 ps and hold +10.01 ps on extracted wires). The ECO route
+ended with no violation, and the report stage read +18.98 ps of setup at SS.
+Our floorplan check and our clock check on r28's final database, with its
+SPEF, both passed:
+
+.. code-block:: text
+
+   0 failed
+   shift  SS     scan_clk                  20497    248.6    314.2     65.6  registers_skew_65.6 SRAM_clock_pins_7_250.2..276.8
+   func   SS     core_ctl_gate_enable         43        -        -     47.0  worst_pair=cfg_role[0]$_SDFFE_PP0P_->_200782_
+   CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps
+
+r28 was stopped before its sign-off, so neither the sign-off command nor the
+rest of our checks ran on it.
 
 What was not done
 -----------------
