@@ -331,7 +331,7 @@ synthesis. A record of each run that decided something is beside this file.
      - r24_first_beat_queue.rst
    * - r28
      - e098d01
-     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins; GDS with no routing violation; floorplan check and clock check on the routed block pass (65.6 ps); stopped before its sign-off
+     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins; GDS with no routing violation; floorplan check and clock check on the routed block pass (65.6 ps); stopped as its sign-off began, after lock, rebuilt and design had passed
      - +19.0 at the report stage
      - 
      - 

@@ -268,14 +268,15 @@ SPEF, both passed:
    func   SS     core_ctl_gate_enable         43        -        -     47.0  worst_pair=cfg_role[0]$_SDFFE_PP0P_->_200782_
    CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps
 
-r28 was stopped before its sign-off, so neither the sign-off command nor the
-rest of our checks ran on it.
+r28 was stopped as its sign-off began, after the lock, rebuilt and design
+checks had passed, so neither the rest of the sign-off command nor the rest
+of our checks ran on it.
 
 What was not done
 -----------------
 
 * No run of the current flow (e098d01) has reached sign-off. r28 was
-  stopped before its sign-off, so no block of this RTL has
+  stopped as its sign-off began, so no block of this RTL has
   passed sign-off and every own check together, and the block is not signed
   off. The floorplan miss of r27 stands in signoff/pending.
 * The views in views/ are r27's. A sign-off run at the current commit will
