@@ -831,7 +831,9 @@ axi_irq is registered and rises one ctl_clk cycle after a bit is set in both
 EVENTS and IRQ_ENABLE. Every event but GAP has a counter, which adds 1 per event
 and saturates at 0xFFFF. EVENTS, IRQ_ENABLE and the counters are in the ctl domain, cleared
 only by a ctl reset. Events that the core raises while the ctl domain is in
-reset are lost.
+reset are lost. A core reset can also lose the events of the first three
+core_clk edges after core_rst_n falls, for example the DONE of a last estimate
+beat taken at one of them.
 
 Pilot table window
 ------------------
