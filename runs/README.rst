@@ -330,12 +330,12 @@ synthesis. A record of each run that decided something is beside this file.
      - 15,190
      - r24_first_beat_queue.rst
    * - r28
-     - e098d01
-     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins; GDS with no routing violation; floorplan check and clock check on the routed block pass (65.6 ps); stopped as its sign-off began, after lock, rebuilt and design had passed
-     - +19.0 at the report stage
-     - 
-     - 
+     - e098d01; its sign-off and own checks at c367655, with the same RTL and flow
+     - from an empty build folder in one make signoff, with the macro port registers packed beside their pins, to GDS with no routing violation; stopped as its sign-off began; a second make signoff on the same build ran the whole sign-off with --record (SIGNOFF PASS, 29 passed) and the own checks, all pass (floorplan check on the routed block, clock check 65.6 ps, footprint included)
+     - +18.98 routed, extracted
      - 0
-     - 
+     - +6.08 at FF (shift)
+     - 0
+     - 0
      - 15,190
      - r24_first_beat_queue.rst

@@ -269,22 +269,90 @@ SPEF, both passed:
    CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps
 
 r28 was stopped as its sign-off began, after the lock, rebuilt and design
-checks had passed, so neither the rest of the sign-off command nor the rest
-of our checks ran on it.
+checks had passed. A second ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8
+-j4``, on a checkout of c367655 (the same RTL and flow files as e098d01) with
+r28's build folder, found every stage current by its content stamps, copied
+the views to views/ and ran the whole sign-off with --record and then our
+checks. The sign-off took 50 min:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1344 s
+   PASS  clocks       16 of 16 items passed, 2323 s
+   PASS  routing      5 of 5 items passed, 2993 s
+   SIGNOFF PASS che_node: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Our checks all passed (make exited 0), among them:
+
+.. code-block:: text
+
+   ok    1088 macro port registers within 10.0 um of their pins, 0 further []
+   CHECK PASS clock skew within 80.0 ps, insertion within 350.0 ps
+   SCAN PASS 16 chains, 22554 bits checked over 2688 cycles
+   CHECK PASS footprint: outline and every pin's direction, use, layer and shapes equal
+   CHECK PASS hold repair under the limit in every mode and corner
+   CHECK PASS LEF and Liberty at SS, TT, FF match the routed block within 1 ps or 1%
+
+Sign-off's worst hold is 6.08 ps, at FF in shift, from stray_toggle (rx tree)
+to the D pin of u_ingress_corr.u_stray_sync.sync_q1 (core tree), through one
+hold buffer that the flow placed before the ECO. The ECO's shift session
+repairs only scan paths, and in func the path is a crossing into a
+synchronizer, so no ECO session raised it to 10 ps. Every other hold endpoint
+has at least 9.36 ps (func and shift at FF, an SI pin in u_power_sums).
+
+.. list-table:: r27 against r28 (sign-off and own checks)
+   :header-rows: 1
+
+   * - figure
+     - r27
+     - r28
+   * - setup at SS
+     - +27.9 ps
+     - +18.98 ps
+   * - hold
+     - +10.01 ps
+     - +6.08 ps (shift), +9.36 ps (func)
+   * - power at TT, workload
+     - 82.5 mW
+     - 82.4 mW
+   * - cell area, routed
+     - 17,857 um2
+     - 17,840 um2
+   * - wire
+     - 758,307 um
+     - 755,088 um
+   * - hold-repair cells
+     - 1.39%
+     - 1.32%
+   * - worst skew over every sink
+     - 59.6 ps
+     - 65.6 ps
+   * - macro port registers further than 10 um
+     - 7
+     - 0
+   * - IR drop VDD, VSS
+     - 0.73%, 0.68%
+     - 0.72%, 0.68%
+
+The layout picture of r28's final database (``make snapshot`` with the clock
+nets' wires):
+
+.. image:: img/r28_clock.png
+   :width: 480
 
 What was not done
 -----------------
 
-* No run of the current flow (e098d01) has reached sign-off. r28 was
-  stopped as its sign-off began, so no block of this RTL has
-  passed sign-off and every own check together, and the block is not signed
-  off. The floorplan miss of r27 stands in signoff/pending.
-* The views in views/ are r27's. A sign-off run at the current commit will
-  fail its rebuilt check until a run of the current flow renews them.
+* r28 ran in two make invocations on one build folder, since the first was
+  stopped. No run went from an empty build folder through sign-off in one
+  invocation on this flow.
+* The D path into u_ingress_corr.u_stray_sync.sync_q1 keeps 6.08 ps of hold
+  at FF in shift, under the ECO's 10 ps, because no ECO session repairs it.
+  It carries no data in either mode, and it was left as it is.
 * The tree stage's estimate of u_bank3's long clock wire was 38 ps off the
   extracted value (262.0 against 224.3 ps at SS), as u_bank0's was in r18.
   The ECO's pad covers it, and the estimate itself was not corrected.
 * The ECO's SRAM clock pad now rests on short nets near the root. It was
-  tried on one SRAM of one run (r27, one pad).
+  tried on one SRAM in two runs (r27 and r28, one pad each).
 * r26's global-route databases differ in bytes from r25's, while their logs
   agree and the final databases are equal. The cause was not looked into.
